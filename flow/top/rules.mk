@@ -51,7 +51,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Floorplan, scan flops and power grid
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
-$(TOP_BUILD)/stamps/floorplan: $(TOP_NETLIST) $(TOP_TILE_LIBS) FORCE
+$(TOP_BUILD)/stamps/floorplan: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIBS) FORCE
 	$(call update_stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_TILE_LEF) $(TOP_TILE_LIBS) \
 	  $(addprefix flow/top/,floorplan.tcl scan_flops.tcl macro_place.tcl pdn.tcl bumps.tcl))
 
