@@ -445,16 +445,18 @@ multiple of 0.192 um, which is four M4 pitches and three M6 pitches, so that
 the pins of all tile rows land on the top's M4 and M6 tracks. The plain
 channel ``C`` between tile rows is at most 10 um.
 
-The estimate of 23,000 cells gives about 69 um on a side. For example, ``H`` =
-69.12 um (256 rows), ``W`` = 69.12 um (1,280 sites) and ``C`` = 8.64 um give a
-tile row pitch of 77.76 um, which is 405 times 0.192 um. The measured outline
-is in the Tile floorplan record.
+The planned 12,100 cells (1,640 um^2 with the scan flops) give ``W`` =
+60.318 um (1,117 sites), ``H`` = 51.84 um (192 rows) and ``C`` = 8.64 um, a
+tile row pitch of 60.48 um, which is 315 times 0.192 um. This outline was
+fixed at RTL freeze. The floorplan takes it from its settings and no longer
+from the netlist, and the floorplan check fails when the placed netlist
+leaves the utilization band of 57% to 62% at that outline.
 
 Each tile carries an 8 x 8 um hard placement blockage for the chip's process
 and thermal monitor. Its centre is 0.35 ``W`` from the spine edge and 0.60
 ``H`` from the south edge, which the chip fixes for thermal throttling. No
-signal wires run on M1 to M4 inside it. With the example outline the centre
-lies 24.19 um from the spine edge and 41.47 um from the south edge. The
+signal wires run on M1 to M4 inside it. With the frozen outline the centre
+lies 21.11 um from the spine edge and 31.10 um from the south edge. The
 blockage takes part of the tile's densest and hottest area, where straps and
 signal wires already compete.
 
@@ -589,12 +591,13 @@ Sizes and figures
    * - Item
      - Value
    * - Cells in a tile
-     - about 23,000 estimated; trial synthesis with ``COLS`` = 4 gives about
-       12,500 (see the sizing record in runs/)
+     - about 12,100 planned, as synthesized with ``COLS`` = 4 (requirements'
+       estimate 23,000)
    * - Cells of the top's own logic
-     - about 13,000
+     - about 5,700 planned, as synthesized (requirements' estimate 13,000)
    * - Cells of the unit
-     - about 197,000, with three SRAM macros
+     - about 102,000 planned, with three SRAM macros (requirements' estimate
+       197,000)
    * - ``COLS``
      - 4, chosen from 3 or 4 after the first synthesis
    * - Multiply-accumulates per cycle
@@ -605,6 +608,12 @@ Sizes and figures
      - 7 cycles, against a limit of 9
    * - Slice read-out to drain
      - 2 cycles, against a limit of 5
+
+The planned sizes are the ones that the first synthesis measured with the
+function complete and ``COLS`` at its limit of 4. The requirements' estimates
+assumed more logic per cell than this function needs, so the design stands
+at about half of them. The Sizing record gives the synthesis runs behind the
+figures. The sign-off limits allow twice the planned size.
 
 The two spare stages between queue read and accumulator write leave room for
 timing repair. The testbench asserts the measured latencies.

@@ -1,10 +1,11 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit d0c0448. From here on a change of the RTL or of
-the testbench's function is an ECO: the frozen RTL and scripts stay as they
-are, and the change comes as a patch in eco/ with its own sign-off
-configuration.
+The RTL is frozen at commit d0c0448. After the freeze, the RTL and the
+testbench change only where a sign-off report, a review finding or a failing
+test calls for it, and every such change is listed below with its reason and
+commit. A patch in eco/ with its own sign-off configuration is kept for
+changes asked for as ECOs on a released design; none has been asked for.
 
 The last RTL changes before the freeze, each called for by a sign-off run:
 
@@ -25,8 +26,11 @@ The last RTL changes before the freeze, each called for by a sign-off run:
    * - The tile's latency assertions wait until the reset has been seen
      - the top's gate-level runs from random state
 
-The outlines follow from the tile's synthesized area at 58% utilization, as
-the Tile floorplan and Top floorplan derivations give them:
+The outlines followed from the tile's synthesized area at 58% utilization, as
+the Tile floorplan and Top floorplan derivations give them. They are frozen
+with the RTL: the floorplans take ``W``, ``H``, ``C`` and ``S`` from their
+settings, and the floorplan checks fail when the placed netlist no longer
+fits them within the utilization band.
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +50,13 @@ the Tile floorplan and Top floorplan derivations give them:
 
 From the freeze on, CI also runs sign-off's coverage check, which passed
 on the top's bench (lines and branches over 90%).
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+     - Commit

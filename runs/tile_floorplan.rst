@@ -101,3 +101,24 @@ Synthesis took 36 s, the floorplan about 15 s and placement about 20 s. The
 equivalence checks of the synthesized and the placed netlist against the
 RTL passed in about 9 s each, and the floorplan check passed. Clock tree,
 routing, extraction and the sign-off timing were not run.
+
+Outline freeze
+--------------
+
+At RTL freeze the outline of 60.318 x 51.84 um became a setting of the
+tile's flow (``TILE_WIDTH``, ``TILE_HEIGHT``), and the top's spine and
+channel became ``TOP_SPINE`` = 40.338 um and ``TOP_CHANNEL`` = 8.64 um. The
+floorplans no longer derive them from the netlist, so a later netlist
+change cannot move the outline by a site. The floorplan checks compare the
+die with the frozen values, and the tile's check still holds the placed
+utilization to 57% to 62% outside the keep-out.
+
+The check was run once on a doctored copy of the placed tile in which every
+SDFHx1 became an SDFHx4, standing for a netlist that has outgrown the
+outline. It failed as it should::
+
+   FAIL  no cell inside the keep-out (4 found)
+   FAIL  utilization 64.9% of the area outside the keep-out (target 58%, 57 to 62% placed)
+   2 of the floorplan checks failed
+
+On the placed tile of the committed flow the same check passes at 59.8%.

@@ -112,6 +112,9 @@ def main():
           "H + C = %.3f + %.3f um lies on the %.3f um grid, C at most %.0f um"
           % (height, channel, TRACK_GRID, MAX_CHANNEL))
     check(0.8 <= width / height <= 1.25, "W / H = %.2f is near square (0.8 to 1.25)" % (width / height))
+    frozen = (float(settings["TILE_WIDTH"]), float(settings["TILE_HEIGHT"]))
+    check(abs(width - frozen[0]) < 0.001 and abs(height - frozen[1]) < 0.001,
+          "W x H = %.3f x %.3f um is the outline frozen at %.3f x %.3f um" % (width, height, frozen[0], frozen[1]))
 
     # Keep-out
     size = float(settings["TILE_KEEPOUT"])

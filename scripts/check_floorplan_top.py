@@ -174,6 +174,17 @@ def check(design, macros, settings):
     spine_width = die_width - 2 * tile_width
     expect(SPINE_RANGE[0] <= spine_width <= SPINE_RANGE[1],
            f"spine width S = {spine_width:.3f} um lies in {SPINE_RANGE[0]} to {SPINE_RANGE[1]} um")
+
+    # Outline fixed at RTL freeze
+    frozen = {name: float(settings[name]) for name in ("TILE_WIDTH", "TILE_HEIGHT", "TOP_SPINE", "TOP_CHANNEL")}
+    expect(abs(tile_width - frozen["TILE_WIDTH"]) < EPSILON and abs(tile_height - frozen["TILE_HEIGHT"]) < EPSILON,
+           f"tile W x H = {tile_width:.3f} x {tile_height:.3f} um, frozen at "
+           f"{frozen['TILE_WIDTH']:.3f} x {frozen['TILE_HEIGHT']:.3f} um")
+    frozen_width = 2 * frozen["TILE_WIDTH"] + frozen["TOP_SPINE"]
+    frozen_height = 4 * frozen["TILE_HEIGHT"] + 3 * frozen["TOP_CHANNEL"]
+    expect(abs(die_width - frozen_width) < EPSILON and abs(die_height - frozen_height) < EPSILON,
+           f"die {die_width:.3f} x {die_height:.3f} um is the frozen 2W + S by 4H + 3C, "
+           f"{frozen_width:.3f} x {frozen_height:.3f} um")
     spine_x1 = die_x1 + tile_width
     spine_x2 = die_x2 - tile_width
 

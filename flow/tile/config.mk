@@ -22,6 +22,10 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* \
   *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 
 # Floorplan
+# The outline came from the netlist at RTL freeze, at 58% outside the keep-out,
+# and stays fixed
+export TILE_WIDTH = 60.318
+export TILE_HEIGHT = 51.84
 export TILE_UTILIZATION = 0.58
 export TILE_CHANNEL = 8.64
 export TILE_KEEPOUT = 8.0

@@ -19,15 +19,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area [expr {$cell_area / double($dbu * $dbu)}]
 
-# The keep-out takes no cells, so it comes on top of the utilization
+# Outline fixed at RTL freeze
+# The keep-out takes no cells, so the utilization counts the area outside it.
+# The floorplan check holds the placed utilization to its band.
 set keepout $::env(TILE_KEEPOUT)
-set outline_area [expr {$cell_area / $::env(TILE_UTILIZATION) + $keepout * $keepout}]
-
-# H on 8.64 um keeps whole rows (0.27 um) and, with the 8.64 um channel, a
-# tile row pitch on the M4 and M6 tracks (0.192 um)
-set height [expr {max(1, round(sqrt($outline_area) / 8.64)) * 8.64}]
-set width [expr {ceil($outline_area / $height / 0.054) * 0.054}]
+set width $::env(TILE_WIDTH)
+set height $::env(TILE_HEIGHT)
+set utilization [expr {$cell_area / ($width * $height - $keepout * $keepout)}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) $::env(DIE_AREA)
-puts [format "Tile cells %.1f um^2, outline %.3f x %.3f um" $cell_area $width $height]
+puts [format "Tile cells %.1f um^2, outline %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $width $height [expr {100 * $utilization}]]

@@ -32,6 +32,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* \
   *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
 
 # Floorplan
+# The outline is fixed at RTL freeze: two tile columns of W by H with the
+# spine S between them, four rows with channels C, 2W + S by 4H + 3C.
+# The right column starts on a 0.432 um grid (sites 0.054, M3 0.036, M5
+# 0.048), and H + C lies on 8.64 um (M4 and M6 tracks, rows).
+export TILE_WIDTH = 60.318
+export TILE_HEIGHT = 51.84
+export TOP_SPINE = 40.338
+export TOP_CHANNEL = 8.64
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_flops.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl

@@ -5,18 +5,13 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set tile_width [expr {[$tile getWidth] / double($dbu)}]
 set tile_height [expr {[$tile getHeight] / double($dbu)}]
 
-# Spine width S near 40 um. The right column starts on a 0.432 um grid
-# (sites 0.054, M3 0.036, M5 0.048) so both columns share the vertical tracks.
-set right_x [expr {ceil(round(($tile_width + 40.0) / 0.432 * 1e6) / 1e6) * 0.432}]
-set spine_width [expr {$right_x - $tile_width}]
-
-# Tile row pitch H + C on 8.64 um, which is both 0.192 um (M4 and M6 tracks) and
-# 0.27 um (rows). Where that leaves more than 10 um, keep only the 0.192 um grid.
-set row_pitch [expr {ceil(round(($tile_height + 8.0) / 8.64 * 1e6) / 1e6) * 8.64}]
-if {$row_pitch - $tile_height > 10.0} {
-  set row_pitch [expr {ceil(round(($tile_height + 8.0) / 0.192 * 1e6) / 1e6) * 0.192}]
+# Spine S and channel C fixed at RTL freeze, with the tile's outline
+if {abs($tile_width - $::env(TILE_WIDTH)) > 1e-3 || abs($tile_height - $::env(TILE_HEIGHT)) > 1e-3} {
+  error [format "Floorplan: the tile is %.3f x %.3f um, not the frozen %s x %s um" \
+    $tile_width $tile_height $::env(TILE_WIDTH) $::env(TILE_HEIGHT)]
 }
-set channel [expr {$row_pitch - $tile_height}]
+set spine_width $::env(TOP_SPINE)
+set channel $::env(TOP_CHANNEL)
 
 set die_width [expr {2 * $tile_width + $spine_width}]
 set die_height [expr {4 * $tile_height + 3 * $channel}]
