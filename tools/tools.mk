@@ -8,6 +8,9 @@ EQUIV_EXE ?= eqcheck
 # The router stands in for OpenROAD in the stock flow
 export OPENROAD_EXE := $(PNR_EXE)
 
+# The top's hooks source the router's own settings from here
+export ROUTER_SETTINGS_TCL := $(CURDIR)/tools/router_settings.tcl
+
 # Synthesis of one level into the folder OUT, with its stages and reference:
 # $(call synthesize,TOP,OUT,SDC,SOURCES[,BLACKBOXES[,MACRO_LIBS]])
 define synthesize
