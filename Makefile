@@ -10,7 +10,7 @@ include tools/tools.mk
 -include flow/top/rules.mk
 include checks.mk
 
-.PHONY: synth-tile floorplan-tile place-tile equivalence-tile check-floorplan-tile \
+.PHONY: hold-cells-tile synth-tile floorplan-tile place-tile equivalence-tile check-floorplan-tile \
   check-scan-tile scan-shift-tile cts-tile grt-tile route-tile final-tile views-tile picture-tile
 .DEFAULT_GOAL := place-tile
 
@@ -75,7 +75,7 @@ cts-tile: $(TILE_RESULTS)/4_cts.odb
 
 $(TILE_BUILD)/stamps/cts: $(TILE_RESULTS)/3_place.odb FORCE
 	$(call update_stamp,$(TILE_RESULTS)/3_place.odb $(TILE_SDC) $(TILE_CONFIG) \
-	  $(addprefix flow/tile/,cts_pre.tcl cts_post.tcl))
+	  $(addprefix flow/tile/,cts_pre.tcl cts_post.tcl) flow/scan/restitch.tcl flow/scan/chain_order.py)
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_BUILD)/stamps/cts
 	$(TILE_ORFS) do-cts
@@ -184,17 +184,27 @@ check-floorplan-tile: $(TILE_RESULTS)/3_place.odb
 # sit in the chains
 TILE_CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
 TILE_CHAINS := $(TILE_RESULTS)/scan_chains.json
+TILE_PLACE_CHAINS := $(TILE_RESULTS)/scan_chains_place.json
 
 check-scan-tile: $(TILE_RESULTS)/3_place.odb $(TILE_FINAL)/mxu_tile.def
-	$(PYTHON) scripts/check_scan.py --def $(TILE_RESULTS)/3_place.def --chains $(TILE_CHAINS) \
+	$(PYTHON) scripts/check_scan.py --def $(TILE_RESULTS)/3_place.def --chains $(TILE_PLACE_CHAINS) \
 	  $(addprefix --lef ,$(TILE_CELL_LEFS))
 	$(PYTHON) scripts/check_scan.py --def $(TILE_FINAL)/mxu_tile.def --chains $(TILE_CHAINS) \
 	  $(addprefix --lef ,$(TILE_CELL_LEFS))
 
 scan-shift-tile: $(TILE_RESULTS)/3_place.odb $(TILE_FINAL)/mxu_tile.def
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/scan_shift.py --level tile \
-	  --netlist $(TILE_RESULTS)/3_place.v --chains $(TILE_CHAINS) \
+	  --netlist $(TILE_RESULTS)/3_place.v --chains $(TILE_PLACE_CHAINS) \
 	  --work $(TILE_BUILD)/scan_shift/place --simulator '$(gate_simulator)'
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/scan_shift.py --level tile \
 	  --netlist $(TILE_FINAL)/mxu_tile.v --chains $(TILE_CHAINS) \
 	  --work $(TILE_BUILD)/scan_shift/final --simulator '$(gate_simulator)'
+
+# Hold buffers of the routed tile by class, and the scan links' hold slack
+# without them
+hold-cells-tile: $(TILE_FINAL)/mxu_tile.def
+	HOLD_DB=$(TILE_FINAL)/mxu_tile.odb HOLD_SDC=$(TILE_SDC) HOLD_SPEF=$(TILE_FINAL)/mxu_tile.spef \
+	HOLD_REPORT=$(TILE_BUILD)/hold_cells.txt HOLD_SUMMARY=$(TILE_BUILD)/hold_cells_summary.txt \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -exit -threads $(THREADS) scripts/hold_cells.tcl \
+	  > $(TILE_BUILD)/hold_cells.log 2>&1 || { tail -20 $(TILE_BUILD)/hold_cells.log; exit 1; }
+	cat $(TILE_BUILD)/hold_cells_summary.txt

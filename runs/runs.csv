@@ -38,3 +38,8 @@ top-r6,sign-off,291.0,0,13.3,0,0,1845.6,14113,timing and layout pass; drop 1.57%
 tile-r2,whole sign-off,53.0,0,12.6,0,0,1981.0,14671,clean checkout at 2b0604d; SIGNOFF PASS with the record
 top-r7,whole sign-off,not read,0,not read,0,0,not read,not read,clean checkout at 1cdb1b6 on tile-r2 and the grid of top-r6; 28 checks pass with slack ir drc lvs mutants levels; gatesim fails from two random starts on a tile assertion; mbist reset crossing fails
 flat-1,flat timing,45.9,0,13.1,not run,not run,not read,not read,top-r7 with eight tile-r2 tiles; every mode; setup at SS and hold at FF
+tile-r3,sign-off timing,48.0,0,7.2,0,not run,not read,12915,margin 5 ps; chains regrouped by clock leaf after the tree; read slice and scan outputs driven for 18 fF; 208 hold buffers against 1352
+top-r8,detailed route,not read,0,not read,0,not run,not read,not read,margin 5 ps and chains regrouped by leaf on tile-r3; 1196 hold buffers; 1445 global-route repair buffers
+top-r9,detailed route,not read,0,not read,0,not run,not read,not read,link clock gate on an earlier tree net; 741 hold buffers; 1436 global-route repair buffers of which 600 on the read-slice returns
+top-r10,detailed route,not read,0,not read,0,not run,not read,not read,router noise cures off: 1 global-route repair buffer and none in global placement; 949 hold buffers
+top-r11,sign-off timing,252.7,0,5.5,0,not run,not read,7810,link gate target by the derates of a hold check; 901 hold buffers; slack and electrical pass

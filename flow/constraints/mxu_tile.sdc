@@ -34,6 +34,13 @@ if {$mode eq "func"} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The read slice and the scan outputs drive up to 100 um of spine wire to the
+# top's first OR level or lockup latch (about 18 fF). The tile sizes their
+# drivers for a sharp edge there, which the top's repair would otherwise buy
+# with a buffer on every such net.
+set_load 18 [get_ports {out_slice* scan_out*}]
+set_max_transition 50 [get_ports {out_slice* scan_out*}]
+
 # Port budgets
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -115,6 +115,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 set stream [open $chain_file w]
 puts $stream [format "{\n  \"design\": \"%s\",\n  \"chains\": \[\n%s\n  \]\n}" [$block getName] [join $records ",\n"]]
 close $stream
+file copy -force $chain_file [file join $::env(RESULTS_DIR) scan_chains_place.json]
 
 set lengths {}
 foreach order $chains {

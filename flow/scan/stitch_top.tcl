@@ -360,6 +360,7 @@ set stream [open $chain_file w]
 puts $stream [format "{\n  \"design\": \"%s\",\n  \"tile_record\": \"%s\",\n  \"chains\": \[\n%s\n  \]\n}" \
   [$block getName] $tile_record [join $records ",\n"]]
 close $stream
+file copy -force $chain_file [file join $::env(RESULTS_DIR) scan_chains_place.json]
 
 set lengths {}
 foreach order $segments {

@@ -55,11 +55,14 @@ export CTS_SKEW_TCL = $(PROJECT_DIR)/tools/cts_skew.tcl
 export CTS_MAX_SKEW = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts_post.tcl
+export SCAN_RESTITCH_TCL = $(PROJECT_DIR)/flow/scan/restitch.tcl
 # The flow drops SDC_FILE before the tree step, so the hook reads it by a name of its own
 export TILE_SDC_FILE = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 20
-# Hold inside the tile reads 4 to 6 ps worse in flat timing of the unit
-export HOLD_SLACK_MARGIN = 15
+# Hold slack that repair keeps on top of the 10 ps uncertainty. The routed
+# tile lost 2.4 ps of it against repair's estimate, and flat timing of the
+# unit read hold no worse than the tile alone (runs tile-r1 and flat-1).
+export HOLD_SLACK_MARGIN = 5
 
 # Final report
 export POST_FINAL_REPORT_TCL = $(TILE_FLOW_DIR)/final.tcl

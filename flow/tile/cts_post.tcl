@@ -5,6 +5,7 @@ set ::clock_tree_built 1
 source $::env(TILE_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(SCAN_RESTITCH_TCL)
 
 repair_timing_helper
 detailed_placement

@@ -72,11 +72,14 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export CTS_SKEW_TCL = $(PROJECT_DIR)/tools/cts_skew.tcl
 export CTS_MAX_SKEW = 25
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+export SCAN_RESTITCH_TCL = $(PROJECT_DIR)/flow/scan/restitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The flow drops SDC_FILE before the tree step, so the hook reads it by a name of its own
 export TOP_SDC_FILE = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN ?= 15
+# Hold slack that repair keeps on top of the 10 ps uncertainty; the routed top
+# lost under 3 ps of it against repair's estimate (run top-r6)
+export HOLD_SLACK_MARGIN ?= 5
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/supply_rc.tcl

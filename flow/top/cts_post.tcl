@@ -100,11 +100,93 @@ dict for {name iterms} $pins_by_macro {
 }
 detailed_placement
 
+# Link clock gate on an earlier tree net
+# The operand ports' registers sit behind the link's clock gate, whose leaf
+# came 21 ps after the mean register arrival that the port budgets count
+# from. With the budgets' zero hold, each port bit then took three or four
+# hold buffers. The gate takes its clock from the tree net within 60 um
+# that brings its registers nearest 15 ps ahead of the mean at the fast
+# corner. A hold check takes the mean early and the registers late, so
+# their arrival is scaled by the ratio of the late to the early derate.
+proc register_clock_pins {net} {
+  set pins {}
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} continue
+    set inst [$sink getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || ([string match ICG* $master] && [[$sink getMTerm] getName] eq "CLK")} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[register_clock_pins [$output getNet]]
+        }
+      }
+    } elseif {[[$sink getMTerm] getName] eq "CLK" && [regexp {DFF|SDF} $master]} {
+      lappend pins [sta::db_to_sta_pin $sink]
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_min_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set link_gate [$block findInst u_link.u_clock_gate.icg]
+set link_pins [register_clock_pins [[$link_gate findITerm GCLK] getNet]]
+set all_pins [register_clock_pins [[$block findBTerm clk] getNet]]
+estimate_parasitics -placement
+set derate_ratio [expr {1.05 / 0.95}]
+set target [expr {[mean_arrival $all_pins] - 15.0}]
+set gate_clock [$link_gate findITerm CLK]
+set best [$gate_clock getNet]
+set best_arrival [expr {[mean_arrival $link_pins] * $derate_ratio}]
+puts [format "Link gate on %s: its %d registers at %.1f ps, target %.1f ps" \
+  [$best getName] [llength $link_pins] $best_arrival $target]
+lassign [$link_gate getLocation] x y
+set reach [ord::microns_to_dbu 60.0]
+set candidates {}
+set nets [list [[[$block findBTerm clk] getNet] getName]]
+set seen [dict create]
+while {[llength $nets]} {
+  set nets [lassign $nets name]
+  set net [$block findNet $name]
+  foreach sink [$net getITerms] {
+    set inst [$sink getInst]
+    if {![$sink isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL" || [dict exists $seen [[$output getNet] getName]]} continue
+    dict set seen [[$output getNet] getName] 1
+    lappend nets [[$output getNet] getName]
+    lassign [$inst getLocation] bx by
+    if {abs($bx - $x) + abs($by - $y) <= $reach && ![string match sram_clock* [[$output getNet] getName]]} {
+      lappend candidates [$output getNet]
+    }
+  }
+}
+foreach net $candidates {
+  $gate_clock disconnect
+  $gate_clock connect $net
+  estimate_parasitics -placement
+  set arrival [expr {[mean_arrival $link_pins] * $derate_ratio}]
+  if {abs($arrival - $target) < abs($best_arrival - $target)} {
+    set best $net
+    set best_arrival $arrival
+  }
+}
+$gate_clock disconnect
+$gate_clock connect $best
+puts [format "Link gate on %s: its registers at %.1f ps" [$best getName] $best_arrival]
+
 # Port budgets now count from the built tree
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(SCAN_RESTITCH_TCL)
 
 repair_timing_helper
 detailed_placement

@@ -1,6 +1,6 @@
 # mxu_top rules, included by the Makefile
 
-.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top \
+.PHONY: hold-cells-top repair-buffers-top synth-top floorplan-top place-top cts-top grt-top route-top final-top \
   check-floorplan-top check-scan-top scan-shift-top clock-report-top picture-top
 
 TOP_BUILD := build/mxu_top
@@ -53,7 +53,7 @@ floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
 $(TOP_BUILD)/stamps/floorplan: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_TILE_LIBS) FORCE
 	$(call update_stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_CONFIG) $(TOP_TILE_LEF) $(TOP_TILE_LIBS) \
-	  $(addprefix flow/top/,floorplan.tcl scan_flops.tcl macro_place.tcl pdn.tcl bumps.tcl))
+	  $(addprefix flow/top/,floorplan.tcl scan_flops.tcl macro_place.tcl pdn.tcl bumps.tcl) tools/router_settings.tcl)
 
 # A new floorplan also drops the later stages, whose stamps must not outlive it
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD)/stamps/floorplan
@@ -78,7 +78,7 @@ cts-top: $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_BUILD)/stamps/cts: $(TOP_RESULTS)/3_place.odb FORCE
 	$(call update_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_SDC) $(TOP_CONFIG) tools/cts_skew.tcl \
-	  $(addprefix flow/top/,cts_pre.tcl cts_post.tcl))
+	  $(addprefix flow/top/,cts_pre.tcl cts_post.tcl) flow/scan/restitch.tcl flow/scan/chain_order.py)
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_BUILD)/stamps/cts
 	$(TOP_ORFS) do-cts
@@ -136,16 +136,17 @@ check-floorplan-top: $(TOP_RESULTS)/3_place.odb
 TOP_CELL_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) \
   $(TOP_SRAM_LEF) $(TOP_TILE_LEF)
 TOP_CHAINS := $(TOP_RESULTS)/scan_chains.json
+TOP_PLACE_CHAINS := $(TOP_RESULTS)/scan_chains_place.json
 
 check-scan-top: $(TOP_RESULTS)/3_place.odb $(TOP_FINAL)/mxu_top.def
-	$(PYTHON) scripts/check_scan.py --def $(TOP_RESULTS)/3_place.def --chains $(TOP_CHAINS) \
+	$(PYTHON) scripts/check_scan.py --def $(TOP_RESULTS)/3_place.def --chains $(TOP_PLACE_CHAINS) \
 	  --tile-chains $(TOP_TILE_CHAINS) $(addprefix --lef ,$(TOP_CELL_LEFS))
 	$(PYTHON) scripts/check_scan.py --def $(TOP_FINAL)/mxu_top.def --chains $(TOP_CHAINS) \
 	  --tile-chains $(TOP_TILE_CHAINS) $(addprefix --lef ,$(TOP_CELL_LEFS))
 
 scan-shift-top: $(TOP_RESULTS)/3_place.odb $(TOP_FINAL)/mxu_top.def
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/scan_shift.py --level top \
-	  --netlist $(TOP_RESULTS)/3_place.v --chains $(TOP_CHAINS) \
+	  --netlist $(TOP_RESULTS)/3_place.v --chains $(TOP_PLACE_CHAINS) \
 	  --tile-netlist $(TOP_TILE_FINAL)/mxu_tile.v \
 	  --work $(TOP_BUILD)/scan_shift/place --simulator '$(gate_simulator)'
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) scripts/scan_shift.py --level top \
@@ -173,3 +174,23 @@ doc/images/mxu_top.png: $(TOP_FINAL)/mxu_top.def flow/top/picture.tcl
 	SRAM_LEF=$(TOP_SRAM_LEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -exit flow/top/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/picture.log; exit 1; }
+
+# Hold buffers of the routed top by class, and the repair buffers that global
+# routing added, by the net they serve
+hold-cells-top: $(TOP_FINAL)/mxu_top.def
+	HOLD_DB=$(TOP_FINAL)/mxu_top.odb HOLD_SDC=$(TOP_SDC) HOLD_SPEF=$(TOP_FINAL)/mxu_top.spef \
+	HOLD_EXTRA_LIBS="$(TOP_SRAM_LIB) $(TOP_TILE_VIEWS)/mxu_tile_fast.lib" \
+	HOLD_REPORT=$(TOP_BUILD)/hold_cells.txt HOLD_SUMMARY=$(TOP_BUILD)/hold_cells_summary.txt \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -exit -threads $(THREADS) scripts/hold_cells.tcl \
+	  > $(TOP_BUILD)/hold_cells.log 2>&1 || { tail -20 $(TOP_BUILD)/hold_cells.log; exit 1; }
+	cat $(TOP_BUILD)/hold_cells_summary.txt
+
+repair-buffers-top: $(TOP_RESULTS)/5_1_grt.odb
+	REPAIR_DB=$(TOP_RESULTS)/4_cts.odb REPAIR_LIST=$(TOP_BUILD)/cts_instances.txt \
+	  $(PNR_EXE) -exit scripts/repair_buffers.tcl > $(TOP_BUILD)/repair_buffers.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/repair_buffers.log; exit 1; }
+	REPAIR_DB=$(TOP_RESULTS)/5_1_grt.odb REPAIR_BEFORE=$(TOP_BUILD)/cts_instances.txt \
+	REPAIR_REPORT=$(TOP_BUILD)/repair_buffers.txt \
+	  $(PNR_EXE) -exit scripts/repair_buffers.tcl > $(TOP_BUILD)/repair_buffers.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/repair_buffers.log; exit 1; }
+	grep -E '^[A-Za-z_ ]+ +[0-9]+$$' $(TOP_BUILD)/repair_buffers.log

@@ -1,3 +1,6 @@
+# Router settings, kept in the database for the later steps
+source $::env(ROUTER_SETTINGS_TCL)
+
 # Scan flop swap
 
 # As in the tile, each DFFHQN becomes the SDFH of the same drive and Vt under
