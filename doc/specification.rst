@@ -344,7 +344,13 @@ asserted in the middle of its cycle. The early reset only gates port outputs
 late one, on the fourth clock edge after the port releases, so that a reset
 pulse shorter than a cycle cannot show stale port values. ``op_ready`` then
 rises at the fifth edge. Under ``scan_mode`` the reset port replaces both
-synchronized resets. The TAP uses ``trst_n`` asynchronously.
+synchronized resets. The kit has no 2:1 multiplexer, so each synchronizer
+builds this bypass from kit cells that the RTL instantiates: an inverter on
+``scan_mode`` and one AO22 for each output. Synthesis and layout keep these
+cells as they are. With ``scan_mode`` at 0 the AO22's reset term is held off,
+so no reset port reaches a data pin of any register in func or mbist. In
+shift the reset ports reach the synchronous resets only through the AO22s.
+The TAP uses ``trst_n`` asynchronously.
 
 .. list-table::
    :header-rows: 1

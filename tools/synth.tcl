@@ -54,6 +54,13 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
+# The reset synchronizers' scan_mode bypass gates stay as instantiated, so
+# that no reset port is merged into the logic behind them
+set reset_bypass [get_cells -hierarchical -quiet {u_reset_sync_*.bypass_*}]
+if {[llength $reset_bypass]} {
+  set_dont_touch $reset_bypass
+}
+
 synthesize -effort high -stages $out/stages
 
 # SLVT share, at most a quarter of the cells
