@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 CI_THREADS ?= 8
 
-.PHONY: test-model bench-four-state check-placed-tile ci-tile vt-share own-checks signoff-function-top signoff-function-tile signoff-early-tile signoff-early-top \
+.PHONY: reset-cone-top test-model bench-four-state check-placed-tile ci-tile vt-share own-checks signoff-function-top signoff-function-tile signoff-early-tile signoff-early-top \
   signoff-tile signoff-top signoff ci flat-timing
 
 # Reference model self-test, in both simulators
@@ -24,7 +24,7 @@ test-model:
 # The bench fails a run where op_ready, drain_valid, drain_beat or reg_ack
 # is unknown once its reset has acted.
 BENCH_SOURCES = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); \
-  print(' '.join(d['files'] + d['bench']['files']))") macros/fakeregfile_64x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv
+  print(' '.join(d['files'] + d['bench']['files']))") macros/fakeregfile_64x64.sv $(wildcard tb/cells/*.sv)
 BENCH_RUNS = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); \
   print(' '.join(a.replace(' ', ',') for a in d['bench']['plusargs']))")
 
@@ -66,8 +66,25 @@ vt-share: final-tile final-top
 	$(PYTHON) scripts/vt_share.py --def $(TILE_FINAL)/mxu_tile.def
 	$(PYTHON) scripts/vt_share.py --def $(TOP_FINAL)/mxu_top.def
 
+# Reset ports against register data pins in every mode, on the synthesized
+# and the routed netlist of the top as they stand
+RESET_CONE_BUILD := build/reset_cone
+
+reset-cone-top:
+	mkdir -p $(RESET_CONE_BUILD)
+	@failed=0; \
+	for stage in synth final; do \
+	  RESET_CONE_NETLIST=$(TOP_BUILD)/$$stage/mxu_top.v RESET_CONE_SDC=$(TOP_SDC) \
+	  RESET_CONE_TILE_LIB=$(TOP_TILE_VIEWS)/mxu_tile_slow.lib PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(STA) -exit -no_init -no_splash scripts/reset_cone.tcl > $(RESET_CONE_BUILD)/$$stage.log 2>&1 \
+	    || failed=1; \
+	  grep -h '^PASS\|^FAIL' $(RESET_CONE_BUILD)/$$stage.log \
+	    || { echo "FAIL $$stage: no verdict, see $(RESET_CONE_BUILD)/$$stage.log"; failed=1; }; \
+	done; \
+	exit $$failed
+
 # The project's own checks of what sign-off does not judge
-own-checks: bench-four-state check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top \
+own-checks: reset-cone-top bench-four-state check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top \
   scan-shift-tile scan-shift-top clock-report-top vt-share flat-timing
 
 signoff: signoff-tile

@@ -12,6 +12,8 @@ module mxu_reset_sync (
   logic late_first_q;
   logic late_second_q;
   logic late_gate_q;
+  logic early_synchronized_n;
+  logic scan_mode_n;
 
   // Asserts at once, releases on the second edge
   always_ff @(posedge clk or negedge reset_n) begin
@@ -35,7 +37,35 @@ module mxu_reset_sync (
   // A pulse shorter than a clock period releases the early flops before the
   // late reset has acted, so the early output also waits for the late one.
   // The late reset has its own flop here, away from its large fan-out.
-  assign early_reset_n = scan_mode ? reset_n : early_second_q && late_gate_q;
-  assign late_reset_n = scan_mode ? reset_n : late_second_q;
+  assign early_synchronized_n = early_second_q && late_gate_q;
+
+  // Bypass under scan_mode
+  // The kit has no 2:1 multiplexer, so each output is an AO22 with scan_mode
+  // and its complement on the two terms, and the cells are kept through
+  // synthesis and layout. Left to itself, synthesis merged the bypass into one
+  // gate with a third term that ORed the reset port into the late reset, so
+  // the port reached D pins with scan_mode held at 0. Without that term a
+  // change of scan_mode can pulse the outputs, but scan_mode is held in every
+  // mode.
+  INVx1_ASAP7_75t_L bypass_invert (
+    .A(scan_mode),
+    .Y(scan_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_L bypass_early (
+    .A1(scan_mode),
+    .A2(reset_n),
+    .B1(scan_mode_n),
+    .B2(early_synchronized_n),
+    .Y(early_reset_n)
+  );
+
+  AO22x2_ASAP7_75t_L bypass_late (
+    .A1(scan_mode),
+    .A2(reset_n),
+    .B1(scan_mode_n),
+    .B2(late_second_q),
+    .Y(late_reset_n)
+  );
 
 endmodule

@@ -199,13 +199,23 @@ module mxu_tile (
   end
 
   // Latency checks
-  // Gate-level runs start from random state, where the reset from the top
-  // can read released for its first cycles. The checks wait until they have
-  // seen the reset asserted; the flag has no other load.
-  logic reset_seen = 1'b0;
+  // From a random start, the top's reset synchronizer can show the tile a
+  // reset of up to four edges while the rest of the unit is still random. The
+  // checks look four edges back, and they start only after a reset held for
+  // eight edges, which only the reset port can give. Counter and flag start
+  // from their initial values, which the random start does not change, and
+  // have no other load.
+  localparam int RESET_EDGES = 8;
+
+  logic [3:0] reset_edges = '0;
+  logic       reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n !== 1'b0) begin
+      reset_edges <= '0;
+    end else if (reset_edges < 4'(RESET_EDGES)) begin
+      reset_edges <= reset_edges + 4'd1;
+    end else begin
       reset_seen <= 1'b1;
     end
   end

@@ -1,6 +1,11 @@
 # Router settings, kept in the database for the later steps
 source $::env(ROUTER_SETTINGS_TCL)
 
+# Reset bypass cells
+# Each reset synchronizer's scan_mode bypass is an inverter and two AO22s,
+# which repair must neither merge nor rebuild
+set_dont_touch [get_cells {u_reset_sync_*.bypass_*}]
+
 # Scan flop swap
 
 # As in the tile, each DFFHQN becomes the SDFH of the same drive and Vt under
