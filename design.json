@@ -78,15 +78,15 @@
       "+test=workload",
       "+test=fp8",
       "+test=bf16",
-      "+test=hazards",
+      "+test=hazards+arith",
       "+test=reserved",
       "+test=regport",
       "+test=bist",
+      "+test=bist_fault+scan_mode +sram_fault=2:58:41:0",
       "+test=reset_main",
       "+test=reset_reg",
       "+test=reset_tap",
-      "+test=random +seed=1",
-      "+test=arith"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

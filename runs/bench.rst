@@ -30,8 +30,9 @@ seeded from ``+seed``.
      - 4.6 MB
      - 3 minutes, with line coverage
 
-All twelve runs take about 6 s together in Verilator and 22 s in the
-simulator's four states (``make bench-four-state``).
+All twelve runs take about 6 s together in a plain Verilator build, 13 s in
+sign-off's build, and 8 s in the simulator's four states (``make
+bench-four-state``).
 
 Coverage and mutants
 --------------------
@@ -72,19 +73,117 @@ passed both bars::
      - passed (85% bar)
      - passed (70% bar)
 
-Survivors that remain, listed as weaknesses of the bench:
+Remaining survivors
+-------------------
 
-* the comparator and write enable of the BIST controller (``u_bist.compare_q``,
-  the TEST state in ``write_enable_q``): the bench cannot plant a fault in a
-  macro, so a comparator stuck at pass goes unseen;
-* the register port's echo synchronizer (``u_sync_seen``) and its served
-  flag, which only a ``reg_rst_n`` in a narrow window of an access shows;
-* the ``scan_mode`` bypass of the reset synchronizers, which no functional
-  run exercises;
+The passing tests still left three survivors in the draw over all modules
+and six in control logic, so the control draw met its bar with nothing to
+spare. These figures come from sign-off's design, bench, coverage and
+mutant checks on a clean export of commit 16ebfb3 (output folder
+``build/so-bench-before``)::
+
+   90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   70 % (at least 70), 14 of 20 caught (0 others proved equivalent)
+
+We answered them with the tests below. To stay within twelve runs, a run can
+now name several tests joined by plus signs, and ``hazards`` and ``arith``
+share the run ``+test=hazards+arith``. The freed run is
+``+test=bist_fault+scan_mode +sram_fault=2:58:41:0``.
+
+Stuck bit in a queue macro
+   The macro model takes ``+sram_fault=M:W:B[:V]``, which sticks bit ``B``
+   of word ``W`` of queue macro ``M`` at ``V`` (1 if left out) on every
+   read. Each instance finds its number in its own path (``u_queue_ram_M``),
+   in the RTL and in the netlists alike, so the bench needs no reference into
+   the unit and the RTL no parameter. Without the option the model behaves as
+   before, and a malformed option stops the run. Queue traffic would read
+   the stuck bit too, so the test ``bist_fault`` sends none. It runs the BIST
+   twice through the TAP, expects done with the fail flag of macro ``M``
+   alone, and then checks that a main reset clears the status. This catches
+   the comparator stuck at pass (``u_bist.compare_q`` stuck at 0).
+
+Echo of the register port (``u_sync_seen``)
+   With ``clk`` four times as fast as ``reg_clk`` the access side always sees
+   the gap that a ``reg_rst_n`` leaves in the request, so the echo matters
+   only for a slower ``clk``. The ``reset_reg`` run now ends with a sweep at a
+   40 ns ``clk``. A read of ID or a write of SCRATCH is cut by a short
+   ``reg_rst_n`` 0 to 39 cycles after it is taken, and the requester holds
+   ``reg_req`` through the reset with a read of SCRATCH, which counts as a new
+   request. That read must return SCRATCH. Without the echo, the late
+   acknowledge of the cut access completed it with the read data of ID, or
+   with 0 after a write::
+
+      FAIL at 18290.300 ns, clk edge 3768: read of SCRATCH held through a reset 20 cycles into a read of ID returns 4d580104, expected 3c3c0001
+
+Served flag (``served_q`` inverted, ``!served_q`` stuck at 1)
+   Both mutants repeat the access while the request is still high on the
+   access side, and only a clear of ERROR shows that. The ``reserved`` run
+   now checks that a reserved operation accepted from the cycle in which
+   ``reg_ack`` rises is counted, since the clear has taken effect by then and
+   a drop in the cycle of the clear counts after it. It also repeats the
+   clear during a stream of reserved operations 16 times with ``clk`` 7%
+   slower, so that the clear falls at every phase of the two clocks.
+
+``scan_mode`` bypass of the reset synchronizers
+   The test ``scan_mode`` holds ``scan_mode`` at 1 in the idle unit.
+   ``op_ready`` must then rise at the first ``clk`` edge after ``rst_n``
+   instead of the fifth, and a read of SCRATCH held through ``reg_rst_n``
+   must be acknowledged as soon as an ordinary read (5 ``reg_clk`` cycles
+   here, against 9 without the bypass). After ``scan_mode`` falls, a main
+   reset must again take five edges.
+
+The same checks on the current tree (output folder ``build/so-bench``)
+passed with these figures::
+
+   PASS  bench        17 of 17 items passed, 155 s
+   PASS  coverage     3 of 3 items passed, 161 s
+   PASS  mutants      2 of 2 items passed, 494 s
+   96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 16ebfb3
+     - New tests
+   * - Mutants, all modules
+     - 27 of 30
+     - 29 of 30
+   * - Mutants, control logic
+     - 14 of 20
+     - 18 of 20
+   * - Branch coverage
+     - 93.3%
+     - 94.0%
+   * - Line coverage
+     - 99.0%
+     - 99.0%
+   * - Twelve runs in sign-off's build
+     - 12.4 s
+     - 13.1 s
+
+The new branches are the ``scan_mode`` arms of the reset synchronizer.
+
+Sign-off's gate-level check (output folder ``build/so-gatesim``) ran all
+twelve runs on the synthesized and routed netlists. The new and changed runs
+pass from the all-ones start and from seed2, and on the routed netlist from
+seed1 as well. From the other random starts every run, old or new, stops on
+the tile's ``slice_idle`` assertion in the first cycles, which is already an
+open item of the top's sign-off record.
+
+Three survivors remain:
+
+* the TEST state in the BIST's ``write_enable_q`` stuck at 1. Outside TEST
+  the select keeps the BIST's write enable from the macros. In the first
+  cycle of TEST the mutant adds one write left over from the last run, and
+  the first March element writes that word again before any read, so no
+  port shows it;
 * the first flop of the TAP reset's synchronizer into ``clk`` stuck at 1,
-  which only moves the release by one cycle, while the second flop still
-  asserts at once;
-* one bit of the pair adder's leading-zero count in one cell.
+  which releases the BIST's abort one cycle earlier. ``trst_n`` also clears
+  the TAP's request, and the TAP cannot raise another within that cycle;
+* one bit of the pair adder's leading-zero count in one cell
+  (``u_tile_7``, column 3).
 
 Own checks seen to fail
 -----------------------
@@ -99,3 +198,11 @@ one site::
 
    FAIL placement: DPL-0033
    FAIL grid VDD: PSM-0069
+
+The fault test failed when run without a fault (``+test=bist_fault``
+alone), with ``BENCH FAIL: 1 errors in test bist_fault``, and the macro
+model stopped the run on an incomplete option::
+
+   FATAL: macros/fakeregfile_64x64.sv:50: +sram_fault=2:58: expected macro:word:bit[:value]
+
+Each of the other new checks failed on its mutant in the mutant run above.
