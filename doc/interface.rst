@@ -463,8 +463,9 @@ run completes, so an interrupted run never reads as a pass.
 
 A tester runs the BIST as follows.
 
-1. Reset the TAP with ``trst_n``, or with five ``tck`` cycles at ``tms`` = 1.
-   The instruction register then holds IDCODE.
+1. Reset the TAP with ``trst_n`` followed by five ``tck`` cycles at ``tms`` =
+   1, or with the five cycles alone. The TAP leaves ``trst_n`` on the fourth
+   rising edge of ``tck``. The instruction register then holds IDCODE.
 2. Optionally scan the data register and check that 0x16D78001 comes out, to
    confirm the connection.
 3. Load MBIST_START (1000) into the instruction register.

@@ -350,7 +350,10 @@ builds this bypass from kit cells that the RTL instantiates: an inverter on
 cells as they are. With ``scan_mode`` at 0 the AO22's reset term is held off,
 so no reset port reaches a data pin of any register in func or mbist. In
 shift the reset ports reach the synchronous resets only through the AO22s.
-The TAP uses ``trst_n`` asynchronously.
+The TAP has a synchronizer of the same kind on ``tck``. ``trst_n`` resets the
+TAP at once, and the TAP leaves reset on the fourth rising edge of ``tck``
+after ``trst_n`` rises, so a tester holds ``tms`` at 1 for five ``tck``
+cycles after the reset before it loads an instruction.
 
 .. list-table::
    :header-rows: 1

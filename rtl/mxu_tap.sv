@@ -1,7 +1,7 @@
 // IEEE 1149.1 TAP controller with a 4-bit instruction register, IDCODE, BYPASS
 // and two BIST instructions. The instruction register and tdo change on the
 // falling edge of tck, and the state, the instruction and the BIST request
-// are reset by trst_n at once. An Update-DR of MBIST_START raises a request
+// are reset by trst_n at once (the top releases it on tck). An Update-DR of MBIST_START raises a request
 // level that is held until the BIST controller's acknowledge returns, and
 // MBIST_STATUS captures the controller's status through synchronizers.
 module mxu_tap (

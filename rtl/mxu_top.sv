@@ -49,6 +49,7 @@ module mxu_top (
   logic                   register_early_rst_n;
   logic                   register_rst_n;
   logic                   tap_rst_n;
+  logic                   tck_rst_n;
   logic                   link_ready;
   logic                   link_valid;
   logic                   link_write;
@@ -139,6 +140,16 @@ module mxu_top (
     .scan_mode(scan_mode),
     .early_reset_n(),
     .late_reset_n(tap_rst_n)
+  );
+
+  // The TAP's own reset asserts at once and releases on tck, as every other
+  // reset does on its clock.
+  mxu_reset_sync u_reset_sync_tck (
+    .clk(tck),
+    .reset_n(trst_n),
+    .scan_mode(scan_mode),
+    .early_reset_n(tck_rst_n),
+    .late_reset_n()
   );
 
   // Link input register
@@ -564,7 +575,7 @@ module mxu_top (
   // TAP and memory BIST
   mxu_tap u_tap (
     .tck(tck),
-    .trst_n(trst_n),
+    .trst_n(tck_rst_n),
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),

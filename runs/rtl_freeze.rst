@@ -60,3 +60,19 @@ Changes after the freeze
    * - Change
      - Reason
      - Commit
+   * - The tile's latency checks start after ``rst_n`` has been low for
+       eight edges, in place of one
+     - the top's gate-level runs from random starts (seed1, seed3), where a
+       one-edge reset from the synchronizer's random start value set the
+       checks going on random state
+     - 043a0a1
+   * - Each reset synchronizer's ``scan_mode`` bypass is an instantiated
+       inverter and two AO22 cells, kept through synthesis and layout
+     - the top's crossing check in mbist, which found ``rst_n`` at BIST D
+       pins through the OA222 that synthesis had made of the bypass
+     - 043a0a1
+   * - The TAP's reset comes from a synchronizer on ``tck``, which asserts
+       at once and releases on the fourth rising edge
+     - the top's crossing check, which found ``trst_n`` at the TAP's
+       registers with no synchronizer once the ``rst_n`` finding was fixed
+     - this commit's successor in the log, "Release the TAP's reset on tck"
