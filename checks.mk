@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 CI_THREADS ?= 8
 
-.PHONY: reset-cone-top test-model bench-four-state check-placed-tile ci-tile vt-share own-checks signoff-function-top signoff-function-tile signoff-early-tile signoff-early-top \
+.PHONY: doc-tables reset-cone-top test-model bench-four-state check-placed-tile ci-tile vt-share own-checks signoff-function-top signoff-function-tile signoff-early-tile signoff-early-top \
   signoff-tile signoff-top signoff ci flat-timing
 
 # Reference model self-test, in both simulators
@@ -55,11 +55,15 @@ signoff-early-top: views-tile synth-top
 	$(SIGNOFF) run signoff/mxu_top.toml -j $(CI_THREADS) --early build/mxu_top/synth/mxu_top.v \
 	  --out build/signoff/mxu_top.early
 
+# A whole run writes its figures into runs/signoff.csv; SIGNOFF_RECORD= leaves
+# the record alone
+SIGNOFF_RECORD ?= --record
+
 signoff-tile: final-tile views-tile equivalence-tile check-scan-tile scan-shift-tile
-	$(SIGNOFF) run signoff/mxu_tile.toml -j $(CI_THREADS)
+	$(SIGNOFF) run signoff/mxu_tile.toml -j $(CI_THREADS) $(SIGNOFF_RECORD)
 
 signoff-top: final-top check-scan-top scan-shift-top clock-report-top
-	$(SIGNOFF) run signoff/mxu_top.toml -j $(CI_THREADS)
+	$(SIGNOFF) run signoff/mxu_top.toml -j $(CI_THREADS) $(SIGNOFF_RECORD)
 
 # SLVT share of each routed level
 vt-share: final-tile final-top
@@ -83,8 +87,20 @@ reset-cone-top:
 	done; \
 	exit $$failed
 
+# Generated tables and drop maps of the documents, from the routed layouts
+# and the whole sign-off runs of both levels. The drop table fails when the
+# two levels' drops at 1.25 times the workload's power exceed 3% on a rail.
+doc-tables:
+	mkdir -p doc/generated
+	$(PYTHON) scripts/chain_table.py --top-def $(TOP_FINAL)/mxu_top.def \
+	  --top-record $(TOP_FINAL)/mxu_top_scan_chains.json --tile-record $(TILE_FINAL)/mxu_tile_scan_chains.json \
+	  --rst doc/generated/chains.rst
+	$(PYTHON) scripts/ir_table.py --tile build/signoff/mxu_tile --top build/signoff/mxu_top \
+	  --rst doc/generated/ir.rst --tile-map doc/images/ir_tile.png --top-map doc/images/ir_top.png \
+	  --supply doc/generated/supply.rst --bumps signoff/mxu_top.bumps.toml
+
 # The project's own checks of what sign-off does not judge
-own-checks: reset-cone-top bench-four-state check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top \
+own-checks: unit-bist doc-tables reset-cone-top bench-four-state check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top \
   scan-shift-tile scan-shift-top clock-report-top vt-share flat-timing
 
 signoff: signoff-tile

@@ -3,34 +3,165 @@ oliveira-mxu integration notes
 
 oliveira-mxu is delivered as one hard block, ``mxu_top``, for each core. It
 contains eight placed instances of the hardened tile ``mxu_tile`` and three
-queue SRAM macros (``fakeregfile_64x64``), and it routes on M1 to M7 with its
-power grid on M8 and M9. All its signal ports lie on the south edge of the
-central spine. The die size and the measured results are in the README.
+queue SRAM macros (``fakeregfile_64x64``). Its signals route on M1 to M7, and
+M8 and M9 carry only its power grid. The chip connects the unit's signal
+ports at the south edge of its central spine and its supplies through bumps
+over the whole block.
+
+The measured figures below come from runs on the previous design's build,
+whose RTL and constraints are those of the freeze. Each section names its
+run, and the figures will be taken again on the final build.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Outline
+     - 160.974 x 233.28 um (0.0376 mm^2), origin at the south-west corner
+   * - Signal ports
+     - 498, all on the south edge between x = 61.356 and 99.612 um, on M5,
+       each 0.024 x 0.084 um
+   * - Supply pins
+     - VDD and VSS on the M9 straps, in bands under the bump columns
+   * - Layers used
+     - M1 to M7 for signals, with M7 also crossing the tiles, and M8 and M9
+       for the power grid
+
+The tiles sit in two columns of four on either side of the spine. The west
+column (tiles 0 to 3) is the same tile mirrored (MY), so its spine edge faces
+east. The chip sees only the outline, but the mirror matters for the monitor
+sites below, which are mirrored with their tiles.
+
+Each tile carries an 8 x 8 um keep-out for the chip's process and thermal
+monitor. It is a hard placement blockage with no signal wires on M1 to M4.
+Its centre lies 0.35 ``W`` from the tile's spine edge and 0.60 ``H`` from the
+tile's south edge, where ``W`` and ``H`` are the tile's width and height
+(60.318 and 51.84 um). The chip's thermal throttling expects the monitor at
+this point in each tile, and the point covers the multipliers, the tile's
+densest and hottest area, so the unit keeps the centre fixed whatever the
+outline turns out to be. With the tiles at ``y`` = 0, 60.48, 120.96 and
+181.44 um, the centres lie at these points of the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tiles
+     - Centre ``x`` (um)
+     - Centre ``y`` (um)
+   * - 0, 1, 2, 3 (west)
+     - 39.207
+     - 31.104, 91.584, 152.064, 212.544
+   * - 4, 5, 6, 7 (east)
+     - 121.767
+     - 31.104, 91.584, 152.064, 212.544
 
 Clocks
 ------
 
-The unit takes three clocks. ``clk`` runs at 800 MHz, ``reg_clk`` at
-200 MHz and ``tck`` at 25 MHz, and the unit treats the three as asynchronous
-in functional use and in BIST. If the chip derives ``reg_clk`` from the core
-clock, no phase relation is needed, because all crossings go through
-synchronizers. In scan shift the tester drives ``clk`` and ``reg_clk`` from one
-source at 100 MHz, and the unit has no clock multiplexer.
+The unit takes three clocks, which it treats as asynchronous to each other
+in functional use and in BIST. All crossings go through synchronizers, so if
+the chip derives ``reg_clk`` from the core clock no phase relation is needed.
+In scan shift the tester drives ``clk`` and ``reg_clk`` from one source, and
+the unit has no clock multiplexer.
 
-The clock insertion inside the unit reaches about 420 ps at the link's port
-registers (specification, section Clock structure). The link budgets count
-from the edge at the unit's ``clk`` pin, so the chip balances its clock tree
-to that pin.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func and mbist
+     - shift
+     - Port registers
+     - Insertion at SS (ps)
+     - Insertion at FF (ps)
+   * - ``clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns
+     - 339
+     - 269.9 to 282.2
+     - 153.9 to 163.6
+   * - ``reg_clk``
+     - 5 ns (200 MHz)
+     - 10 ns
+     - 108
+     - 79.9 to 82.0
+     - 45.1 to 47.4
+   * - ``tck``
+     - 40 ns (25 MHz)
+     - 40 ns
+     - 9
+     - 89.5 to 91.4
+     - 49.3 to 51.4
+
+The insertion is counted from the unit's clock pin to the clock pins of the
+registers that ports feed or that feed ports. It was measured by the clock
+report (``make clock-report-top``, here run as ``scripts/clock_report.tcl``
+at 4 threads for each corner) on the routed top with its extracted
+parasitics, and its figures for ``clk`` equal those that run top-r6
+recorded. The port
+registers of ``clk`` lie within 7.7 ps of their mean at SS, and their largest
+insertion of 282.2 ps leaves 138 ps to the 420 ps that the link's output
+budget allows (specification, section Clock structure).
+
+The port budgets count from the clock edge at the unit's pin, so the chip
+balances its clock tree to that pin and the insertion above is already
+inside the budgets.
 
 Port budgets
 ------------
 
-The port budgets, counted from the clock edge at the unit's pin, are in the
-interface description, section Ports. The operand link and the drain are the
-tight ones at 800 MHz, because the link comes from the vector register file
-across the core. The register port and the TAP have several nanoseconds to
-spare. All outputs of the unit come from registers, so no path runs through
-the unit from an input to an output, except from a reset port.
+The budget is the external delay that the constraints put on a port, counted
+from the clock edge at the unit's pin. The unit has the rest of the period,
+less 40 ps of setup uncertainty. The constraints drive every input with a
+BUFx2 and load every output with 5 fF, so a chip that drives a port more
+weakly or loads it more must time that port again. The port list itself is in
+the interface description, section Ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Budget outside the unit
+   * - Operand link
+     - ``op_*``
+     - ``clk``
+     - 680 ps, inputs and ``op_ready``
+   * - Drain
+     - ``drain_*``
+     - ``clk``
+     - 560 ps
+   * - Register port
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - ``reg_clk``
+     - 2.0 ns
+   * - TAP
+     - ``tms``, ``tdi``, ``tdo``
+     - ``tck`` (``tdo`` from the falling edge)
+     - 16 ns
+   * - Scan
+     - ``scan_in``, ``scan_out``
+     - ``clk`` in shift
+     - half the 10 ns period
+   * - Static
+     - ``scan_en``, ``scan_mode``
+     -
+     - held for the whole mode
+   * - Resets
+     - ``rst_n``, ``reg_rst_n``, ``trst_n``
+     -
+     - asynchronous assertion
+
+The operand link and the drain are the tight ones at 800 MHz, because the
+link comes from the vector register file across the core. The register port
+and the TAP have several nanoseconds to spare. All outputs of the unit come
+from registers, so no path runs through the unit from an input to an output,
+except from a reset port to ``op_ready``, ``drain_valid`` and ``reg_ack``.
 
 Resets
 ------
@@ -39,79 +170,115 @@ Each of ``rst_n``, ``reg_rst_n`` and ``trst_n`` is active low, asserts its
 domain's reset at once and is synchronized inside the unit for its release.
 The chip may drive the three in any order and may reset one domain alone. No
 port accepts a transfer while the logic behind it is in reset, so the chip
-needs no sequencing between them. What each reset does is given in the
+needs no sequencing between them. ``op_ready`` rises at the fifth rising
+``clk`` edge after ``rst_n`` is released. What each reset does is given in the
 specification, section Clocks and resets, and what is seen at the ports in
 the interface description, section Resets. The accumulators are not reset.
 
-Floorplan
----------
+Bumps and supply
+----------------
 
-The tiles sit in two columns of four on either side of the spine. The left
-column (tiles 0 to 3) is the same tile mirrored (MY), so its spine edge faces
-east. The chip sees only the top's outline, but the mirror matters for the
-monitor sites below, which are mirrored with their tiles.
-
-Each tile carries an 8 x 8 um keep-out for the chip's process and thermal
-monitor. It is a hard placement blockage with no signal wires on M1 to M4.
-Its centre lies 0.35 ``W`` from the tile's spine edge and 0.60 ``H`` from the
-tile's south edge, where ``W`` and ``H`` are the tile's width and height. The
-chip's thermal throttling expects the monitor at this point in each tile,
-and the point covers the multipliers, the tile's densest and hottest area,
-so the unit keeps the centre fixed whatever the outline turns out to be. The
-site coordinates at the top level follow from the tile placement in the
-specification, section Floorplan and clocking, and the measured values are in
-the README.
-
-Bumps and power
----------------
-
-Bumps lie at 50 um pitch across the whole unit, starting 25 um in from the
-die's edges, with VDD and VSS alternating by column. The unit's M9 straps run
+The unit runs from one supply, VDD and VSS, at 0.7 V nominal (timing is
+closed at 0.63 V at the slow corner). Bumps lie at 50 um pitch across the
+whole unit, starting 25 um in from the south and west edges, with VDD and
+VSS alternating by column. The unit's M9 straps run
 under each bump column on that column's net, so the chip's bump grid must
-line up with the unit's die corner at that pitch and use the same net order.
-The IR drop target and its share between the tile and the top are derived
-in the specification, section Power grid. The unit's power and its peak IR
-drop will be in the README once measured.
+line up with the unit's corner at that pitch and use the same net order. The
+drop analysis takes each bump's pad as 16 um across.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column ``x`` (um)
+     - Net
+     - Rows ``y`` (um)
+     - Bumps
+   * - 25
+     - VDD
+     - 25, 75, 125, 175, 225
+     - 5
+   * - 75
+     - VSS
+     - 25, 75, 125, 175, 225
+     - 5
+   * - 125
+     - VDD
+     - 25, 75, 125, 175, 225
+     - 5
+
+VSS thus has half as many bumps as VDD. The supply currents below come from
+sign-off's drop analysis of the top at the workload (typical corner), as
+its power divided by 0.7 V. The share of a bump is the average, because the
+analysis gives no current for each bump.
+
+.. include:: generated/supply.rst
+
+The static drop of both levels, its share between them and the 3% limit at
+1.25 times the workload's power are given in Power and IR drop.
 
 Test access
 -----------
 
 The unit has 40 scan chains on ``scan_in[39:0]`` and ``scan_out[39:0]``,
-shifted with ``scan_en`` and ``scan_mode`` at 1. The chains, their order and
-their lengths are given in the chain description delivered with the block.
-The TAP is a standard IEEE 1149.1 controller with no boundary-scan register,
-and can sit in the chip's TAP chain. Memory BIST on the three macros runs
-through it, and the instruction codes and the tester's sequence are in the
-interface description, section TAP and memory BIST.
+shifted with ``scan_en`` and ``scan_mode`` at 1 and both clocks at 100 MHz.
+The TAP is an IEEE 1149.1 controller with no boundary-scan register, and can
+sit in the chip's TAP chain. Memory BIST of the three macros runs through it.
+The chains, the shift procedure, the TAP instructions and the BIST sequence
+with its expected status are given in Test access.
 
-Deliverables
-------------
+Hand-off views
+--------------
 
-For each level, ``mxu_tile`` and ``mxu_top``, the Makefile builds these views
-from a clean checkout:
+``make handoff`` writes the views of both levels into one folder, from the
+routed databases. The table gives what each view was checked against.
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 34 48
 
    * - View
      - Contents
+     - Checked against
    * - GDS
-     - layout, with the tiles merged into the top
+     - the top's layout with the tiles' GDS merged in. The SRAMs are
+       abstracts, so their outlines hold no layout.
+     - the kit's DRC deck and LVS against the database, in the top's whole
+       sign-off run (Top whole sign-off run). The tile's own GDS passed every
+       check of its whole run.
    * - LEF
-     - abstract with pins, blockages and supply pins
-   * - Liberty
-     - timing at the slow and fast corners
-   * - Verilog netlist
-     - the routed netlist
+     - abstract of each level with pins, obstructions and supply pins
+     - the tile's LEF is the one the top was built with, and sign-off's
+       macros check holds its pins to the tile's Liberty and RTL. The top's
+       LEF is read back against the top's DEF by ``make handoff``.
+   * - Liberty, SS, FF and TT
+     - timing of each level at its ports, one corner a file
+     - the tile's views time the top in sign-off, and the flat timing across
+       the levels, with each tile by its routed netlist, passes in every mode
+       (setup +45.9 ps at SS, hold +13.1 ps at FF). The top's are compared
+       with the routed top's own timing at its ports by ``make handoff``.
+   * - Verilog
+     - the routed netlist of each level
+     - sign-off's equivalence to the synthesized netlist and to the RTL,
+       and the scan shift simulation through all 40 chains
    * - SPEF
      - parasitics extracted from the routed layout
+     - sign-off's parasitics check (every loaded net annotated)
    * - SDC
-     - constraints, one file for each mode
+     - one file for each mode (func, mbist, shift), written by the timer as
+       plain SDC
+     - written from the constraints that sign-off's sdc check holds to the
+       specification (periods, uncertainty, budgets, drivers and loads), and
+       read back in the timer by ``make handoff``
+   * - Databases
+     - the routed database and DEF of each level
+     - the source of every other view
+   * - Chain table
+     - a CSV with one row for each of the 40 chains
+     - generated from the top's DEF and the chain records of both levels,
+       which it holds against each other (Test access, section Checks)
 
-The block also comes with the chain and test-access description and the peak
-IR drop results. The Verilog model of the queue macro is the project's own,
-written from the macro's LEF and Liberty views, because the kit's model has
-the wrong ports.
+The Verilog model of the queue macro is the project's own, written from the
+macro's LEF and Liberty views, because the kit's model has the wrong ports.
 
 Estimates
 ---------
@@ -120,17 +287,21 @@ Some figures rest on models that are not sign-off quality, and we mark them
 as estimates wherever they appear.
 
 * The queue macro has only a typical timing view (0.7 V, 25 C). All timing
-  figures through the macros, at SS and at FF, use it and so are estimates.
-* The macro's power is taken as 4 mW each, not measured, so the IR drop near
-  the macros is an estimate.
-* The kit gives the macro as an abstract with no drawn layout, so the GDS has
-  no layout inside the three macro outlines.
+  figures through the macros, at SS and at FF, use it with a 10% derate and
+  so are estimates.
+* The macro's power is not measured. The analysis adds 4 mW for each macro
+  to the 4.46 mW that its Liberty gives at the workload, so the supply
+  currents and the drop near the macros are estimates on the safe side. The
+  worst VDD drop of the top lies at SRAM 0.
+* The kit gives the macro as an abstract with no drawn layout, so DRC and LVS
+  see nothing inside the three macro outlines.
+* The top's drop analysis takes each tile as one load of its own run's power,
+  and the tile's analysis feeds the tile at its pins with no drop. The sum of
+  the two worst drops is therefore an upper bound rather than a measured
+  drop at one point.
 
 Not yet delivered
 -----------------
 
-* the top's own LEF abstract and timing views for the chip level (the tile's
-  are built, with its GDS, netlist, parasitics and SDC, and the top's GDS,
-  netlist, parasitics and SDC are built too)
-* a signed-off top: the misses that remain are listed with their causes in
-  the sign-off pending list
+The top is not signed off. The misses that remain are listed with their
+causes in the sign-off pending list.
