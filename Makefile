@@ -9,6 +9,8 @@ OPENROAD ?= openroad
 include tools/tools.mk
 -include flow/top/rules.mk
 include checks.mk
+-include tb/rules.mk
+-include flow/handoff/rules.mk
 
 .PHONY: hold-cells-tile synth-tile floorplan-tile place-tile equivalence-tile check-floorplan-tile \
   check-scan-tile scan-shift-tile cts-tile grt-tile route-tile final-tile views-tile picture-tile

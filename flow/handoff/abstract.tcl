@@ -1,0 +1,4 @@
+# LEF abstract of one routed level
+
+read_db $::env(HANDOFF_DB)
+write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)

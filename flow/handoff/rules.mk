@@ -1,0 +1,126 @@
+# Hand-off views of both levels, included by the Makefile
+
+.PHONY: handoff check-handoff
+
+STA ?= sta
+HANDOFF := build/handoff
+HANDOFF_CHECKS := build/handoff_checks
+HANDOFF_THREADS := 4
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_DRIVER := BUFx2_ASAP7_75t_L
+
+# How far the top's timing models may stand from its routed timing, in ps.
+# The hand-off run record derives both.
+HANDOFF_OPTIMISM := 3
+HANDOFF_PESSIMISM := 30
+
+HANDOFF_TOP := $(HANDOFF)/mxu_top
+HANDOFF_TILE := $(HANDOFF)/mxu_tile
+HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/mxu_top,.odb .def .gds .v .spef .lef \
+  $(HANDOFF_CORNERS:%=_%.lib) _func.sdc _mbist.sdc _shift.sdc _scan_chains.csv)
+HANDOFF_TILE_FILES := $(addprefix $(HANDOFF_TILE)/mxu_tile,.odb .def .gds .v .spef .lef \
+  $(HANDOFF_CORNERS:%=_%.lib) _func.sdc _shift.sdc)
+HANDOFF_FILES := $(HANDOFF_TOP_FILES) $(HANDOFF_TILE_FILES)
+
+handoff: $(HANDOFF)/manifest.tsv
+
+# Routed databases, layout, netlists and extracted wires
+# The top's GDS is taken as the final stage merged it, with the tiles' and
+# the cells' layout, which is what sign-off reads. The SRAM macros stay
+# empty cells, because the kit has no layout for them.
+$(addprefix $(HANDOFF_TOP)/mxu_top,.odb .def .gds .v .spef): $(TOP_FINAL)/mxu_top.def
+	mkdir -p $(@D)
+	cp $(TOP_FINAL)/$(@F) $@
+
+$(addprefix $(HANDOFF_TILE)/mxu_tile,.odb .def .gds .v .spef): $(TILE_FINAL)/mxu_tile.def
+	mkdir -p $(@D)
+	cp $(TILE_FINAL)/$(@F) $@
+
+# Tile views, as the tile's own rules write them for the top
+$(HANDOFF_TILE)/mxu_tile.lef: $(TILE_VIEWS)/mxu_tile.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_TILE)/mxu_tile_%.lib: $(TILE_VIEWS)/mxu_tile_%.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+# Top LEF abstract
+$(HANDOFF_TOP)/mxu_top.lef: $(TOP_FINAL)/mxu_top.def flow/handoff/abstract.tcl
+	mkdir -p $(@D) $(HANDOFF_CHECKS)
+	HANDOFF_DB=$(TOP_FINAL)/mxu_top.odb HANDOFF_LEF=$@ \
+	  $(PNR_EXE) -exit -threads $(HANDOFF_THREADS) flow/handoff/abstract.tcl > $(HANDOFF_CHECKS)/abstract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_CHECKS)/abstract.log; exit 1; }
+
+# Top timing views
+# One corner a session, from the flow's constraints without their driving
+# cells, as for the tile. The session also writes those constraints out,
+# for the comparison with the routed timing.
+$(HANDOFF_CHECKS)/mxu_top_view.sdc: $(TOP_SDC)
+	mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(HANDOFF_TOP)/mxu_top_%.lib $(HANDOFF_CHECKS)/mxu_top_view_%.sdc: $(TOP_FINAL)/mxu_top.def \
+  $(HANDOFF_CHECKS)/mxu_top_view.sdc $(TOP_TILE_VIEWS)/mxu_tile_%.lib flow/handoff/timing.tcl
+	mkdir -p $(HANDOFF_TOP)
+	HANDOFF_CORNER=$* HANDOFF_DB=$(TOP_FINAL)/mxu_top.odb HANDOFF_SPEF=$(TOP_FINAL)/mxu_top.spef \
+	HANDOFF_MACRO_LIBS="$(TOP_SRAM_LIB) $(TOP_TILE_VIEWS)/mxu_tile_$*.lib" \
+	HANDOFF_SDC=$(HANDOFF_CHECKS)/mxu_top_view.sdc HANDOFF_SDC_OUT=$(HANDOFF_CHECKS)/mxu_top_view_$*.sdc \
+	HANDOFF_LIB=$(HANDOFF_TOP)/mxu_top_$*.lib HANDOFF_LIB_NAME=mxu_top_$* PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_EXE) -exit -threads $(HANDOFF_THREADS) flow/handoff/timing.tcl > $(HANDOFF_CHECKS)/mxu_top_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_CHECKS)/mxu_top_$*.log; exit 1; }
+
+# Constraints of each mode
+# Written by the timer at SS from the routed level, so that the port budgets
+# count from the reference pins of the built clock tree
+$(HANDOFF_TOP)/mxu_top_%.sdc: $(TOP_FINAL)/mxu_top.def $(TOP_SDC) $(TOP_TILE_VIEWS)/mxu_tile_slow.lib \
+  flow/handoff/timing.tcl
+	mkdir -p $(@D) $(HANDOFF_CHECKS)
+	SIGNOFF_MODE=$* HANDOFF_CORNER=slow HANDOFF_DB=$(TOP_FINAL)/mxu_top.odb \
+	HANDOFF_SPEF=$(TOP_FINAL)/mxu_top.spef HANDOFF_MACRO_LIBS="$(TOP_SRAM_LIB) $(TOP_TILE_VIEWS)/mxu_tile_slow.lib" \
+	HANDOFF_SDC=$(TOP_SDC) HANDOFF_SDC_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_EXE) -exit -threads $(HANDOFF_THREADS) flow/handoff/timing.tcl > $(HANDOFF_CHECKS)/mxu_top_$*_sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_CHECKS)/mxu_top_$*_sdc.log; exit 1; }
+
+$(HANDOFF_TILE)/mxu_tile_%.sdc: $(TILE_FINAL)/mxu_tile.def $(TILE_SDC) flow/handoff/timing.tcl
+	mkdir -p $(@D) $(HANDOFF_CHECKS)
+	SIGNOFF_MODE=$* HANDOFF_CORNER=slow HANDOFF_DB=$(TILE_FINAL)/mxu_tile.odb \
+	HANDOFF_SPEF=$(TILE_FINAL)/mxu_tile.spef HANDOFF_MACRO_LIBS= \
+	HANDOFF_SDC=$(TILE_SDC) HANDOFF_SDC_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_EXE) -exit -threads $(HANDOFF_THREADS) flow/handoff/timing.tcl > $(HANDOFF_CHECKS)/mxu_tile_$*_sdc.log 2>&1 \
+	  || { tail -20 $(HANDOFF_CHECKS)/mxu_tile_$*_sdc.log; exit 1; }
+
+# Scan chain table for the tester
+$(HANDOFF_TOP)/mxu_top_scan_chains.csv: scripts/chain_table.py $(TOP_FINAL)/mxu_top.def $(TILE_FINAL)/mxu_tile.def
+	mkdir -p $(@D)
+	$(PYTHON) scripts/chain_table.py --top-def $(TOP_FINAL)/mxu_top.def \
+	  --top-record $(TOP_FINAL)/mxu_top_scan_chains.json \
+	  --tile-record $(TILE_FINAL)/mxu_tile_scan_chains.json --csv $@
+
+# Read-back and comparison
+# Each view is read by the tool that consumes it, and the top's timing
+# models are timed against its routed netlist at their own corners
+HANDOFF_CHECK_SCRIPTS := scripts/check_views.py \
+  $(addprefix flow/handoff/,read_lef.tcl read_liberty.tcl read_netlist.tcl port_timing.tcl)
+
+check-handoff: $(HANDOFF_CHECKS)/passed
+
+$(HANDOFF_CHECKS)/passed: $(HANDOFF_FILES) $(HANDOFF_CORNERS:%=$(HANDOFF_CHECKS)/mxu_top_view_%.sdc) \
+  $(HANDOFF_CHECK_SCRIPTS)
+	rm -f $@
+	$(PYTHON) scripts/check_views.py --handoff $(HANDOFF) --work $(HANDOFF_CHECKS) --views $(HANDOFF_CHECKS) \
+	  --platform $(PLATFORM_DIR) --sram-lib $(TOP_SRAM_LIB) --sram-lef $(TOP_SRAM_LEF) \
+	  --chain-record $(TOP_FINAL)/mxu_top_scan_chains.json --driver $(HANDOFF_DRIVER) \
+	  --optimism $(HANDOFF_OPTIMISM) --pessimism $(HANDOFF_PESSIMISM) \
+	  --sta $(STA) --openroad $(OPENROAD) --threads $(HANDOFF_THREADS)
+	touch $@
+
+# Manifest of the checked views
+$(HANDOFF)/manifest.tsv: $(HANDOFF_CHECKS)/passed
+	cd $(HANDOFF) && { \
+	  printf 'file\tbytes\tsha256\n'; \
+	  for file in $(HANDOFF_FILES:$(HANDOFF)/%=%); do \
+	    test -f $$file || exit 1; \
+	    printf '%s\t%s\t%s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
+	  done; } > manifest.tsv.new
+	mv $@.new $@
