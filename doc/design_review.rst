@@ -4,8 +4,9 @@ oliveira-mxu design review
 The plan was reviewed before design work started, by reviewers who had only
 the requirements and the plan. They worked concrete cases through it and
 reported the faults they could show. Each row gives the case that failed,
-its severity, the fix now in the specification and what covers it. Bench
-runs are named by their plusargs.
+its severity, the fix now in the specification and what covers it as the
+design now stands. Bench runs are named by their plusargs, and make targets
+by their names.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ runs are named by their plusargs.
      - Beats come in link order at a latency that varies from the link, and
        ``drain_valid`` and ``drain_beat`` mark them. The latency from issue
        is fixed.
-     - ``+test=hazards``, ``+test=random``
+     - ``+test=hazards+arith``, ``+test=random +seed=1``
    * - R2
      - Forwarding across a change of kind. An INT8 UPDATE two cycles after a
        BF16 SET of the same accumulator got the forwarded FP32 value in its
@@ -35,7 +36,7 @@ runs are named by their plusargs.
      - The scoreboard keeps the kind of each accumulator's last writer, and an
        update of the other kind issues one cycle later. Forwarding only joins
        updates of the same kind.
-     - ``+test=hazards``, ``+test=random``
+     - ``+test=hazards+arith``, ``+test=random +seed=1``
    * - R3
      - The throughput figure missed small losses. One lost issue cycle in 80
        leaves ``op_ready`` high over 4,096 updates because the queue absorbs
@@ -51,7 +52,8 @@ runs are named by their plusargs.
      - medium
      - The workload rotates through accumulators 0 to 2, and the same run
        prints the INT8 throughput figure.
-     - ``+test=workload``, sign-off IR drop at the top
+     - ``+test=workload``, whose activity sets the power of sign-off's drop
+       check at both levels
    * - R5
      - With reset synchronizers built from flops without a reset pin,
        ``op_ready`` fell three cycles after ``rst_n``, and the link took three
@@ -60,8 +62,9 @@ runs are named by their plusargs.
      - The synchronizers assert at once and release on a clock edge. They are
        not scanned, and ``scan_mode`` replaces them by the reset port.
        ``op_ready`` and ``reg_ack`` are gated by the synchronized reset.
-     - ``+test=reset_main``, ``+test=reset_reg``, the four-state simulation
-       after reset
+     - ``+test=reset_main``, ``+test=reset_reg``, the scan_mode part of
+       ``+test=bist_fault+scan_mode``, ``make bench-four-state``, sign-off's
+       gate-level runs from random starts
    * - R6
      - A BIST start with updates and a READ_ROW queued took the macros,
        emptied the queue and never returned the read's beat. A transfer
@@ -69,7 +72,8 @@ runs are named by their plusargs.
      - high
      - A BIST start drops ``op_ready`` and waits until the link register,
        queue, pipeline and drain are empty before it takes the macros.
-     - ``+test=bist``
+     - ``+test=bist``, ``+test=bist_fault+scan_mode``, ``make unit-bist`` on
+       the routed unit
    * - R7
      - A write whose request was still held when ``rst_n`` pulsed was
        performed again after the reset, and ``reg_ack`` rose twice for one
@@ -84,7 +88,8 @@ runs are named by their plusargs.
        were timed in no mode.
      - medium
      - The mbist mode leaves the BIST select free.
-     - the mbist timing runs at SS and FF
+     - sign-off's slack check in mbist at SS and FF, ``make flat-timing`` in
+       mbist
    * - R9
      - With ``COLS`` = 3, a READ_COL of column 3 indexed past the cells and
        returned unknown data with no error, and a READ_ROW left 32 bits
@@ -102,7 +107,8 @@ runs are named by their plusargs.
      - Segments are stitched where the flops are, each lockup latch sits at
        its tile's scan-in pin, and two scan wires per chain run along the
        spine.
-     - the floorplan check script, the scan shift simulation
+     - ``make check-floorplan-top``, ``make check-scan-top``, ``make
+       scan-shift-top`` on the placed and the routed top
    * - R11
      - With ``H`` = 70 um and ``C`` = 10 um the second tile row starts at
        80 um, off the M4 track grid, and 70 um is not a whole number of
@@ -110,14 +116,15 @@ runs are named by their plusargs.
      - medium
      - ``H`` is a whole number of rows and ``H + C`` a multiple of 0.192 um,
        for example 69.12 um and 8.64 um.
-     - the floorplan check script, sign-off routing checks at the top
+     - ``make check-floorplan-tile``, ``make check-floorplan-top`` (the
+       frozen outline), sign-off's routing check at the top
    * - R12
      - With bumps in a checkerboard, an M8 strap under a bump row joins a VDD
        bump to a VSS bump, and every M9 column has the same short.
      - medium
      - VDD and VSS alternate by bump column. M9 straps follow the columns and
        M8 is a uniform mesh of both nets.
-     - sign-off power grid, LVS and IR drop at the top
+     - sign-off's grid, lvs and ir checks at the top
    * - R13
      - The macro's typical view asks 50 ps of hold on every input, while a
        scan flop at FF gives about 30 ps, so 234 to 426 pins needed 500 to
@@ -125,7 +132,8 @@ runs are named by their plusargs.
      - medium
      - The write mask is tied to all ones, and the macro clock pins are
        clocked about 40 ps ahead of the queue flops.
-     - the FF hold runs in func and mbist
+     - sign-off's slack check at FF in func and mbist, ``make flat-timing``
+       at FF
 
 One budget was recomputed without finding a fault. The derivation of the port
 registers' clock insertion is in the specification, section Clock structure.
@@ -149,15 +157,15 @@ A second review, of the revised plan, found four more cases.
      - The early reset only gates port outputs. A late reset, two plain flops
        later, drives all synchronous resets and enables (specification,
        Clocks and resets).
-     - ``+test=reset_main``, ``+test=reset_reg``, sign-off clock-domain
-       crossing check
+     - ``+test=reset_main``, ``+test=reset_reg``, sign-off's crossing check
+       in func and mbist, ``make reset-cone-top`` in every mode
    * - S2
      - The plan left BF16 subnormal inputs open, so the model and the RTL
        could differ on them.
      - medium
      - A BF16 subnormal input is read as zero of its sign (specification,
        Input decoding).
-     - model cases in tests/cases, ``+test=bf16``
+     - model cases in tests/cases, ``+test=hazards+arith``, ``+test=bf16``
    * - S3
      - A reset of one domain during a BIST run could leave the macros taken,
        or leave a stale status that reads as a pass. A start request held
@@ -167,7 +175,8 @@ A second review, of the revised plan, found four more cases.
        status, and done reads 0 until a new run completes. The start is a
        level request taken on its rising edge, and a level held across a main
        reset is taken as already seen (specification, Memory BIST and TAP).
-     - ``+test=reset_main``, ``+test=reset_tap``, ``+test=bist``
+     - ``+test=reset_main``, ``+test=reset_tap``, ``+test=bist``,
+       ``+test=bist_fault+scan_mode``
    * - S4
      - A ``reg_rst_n`` during a write could let the main-clock side perform
        the write with the address or data of the cleared port.
@@ -176,4 +185,5 @@ A second review, of the revised plan, found four more cases.
        reset does not clear and held until the main-clock side drops its
        acknowledge. The write is performed once with its own values or not at
        all (specification, Clocks and resets).
-     - ``+test=reset_reg``
+     - ``+test=reset_reg``, including the echo synchronizer case at a slow
+       ``clk``

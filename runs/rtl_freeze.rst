@@ -75,4 +75,4 @@ Changes after the freeze
        at once and releases on the fourth rising edge
      - the top's crossing check, which found ``trst_n`` at the TAP's
        registers with no synchronizer once the ``rst_n`` finding was fixed
-     - this commit's successor in the log, "Release the TAP's reset on tck"
+     - b165dd4
