@@ -105,8 +105,8 @@ detailed_placement
 # came 21 ps after the mean register arrival that the port budgets count
 # from. With the budgets' zero hold, each port bit then took three or four
 # hold buffers. The gate takes its clock from the tree net within 60 um
-# that brings its registers nearest 15 ps ahead of the mean at the fast
-# corner. A hold check takes the mean early and the registers late, so
+# that brings its registers nearest 25 ps ahead of the mean at the fast
+# corner, since routing puts them 5 to 20 ps later than this estimate. A hold check takes the mean early and the registers late, so
 # their arrival is scaled by the ratio of the late to the early derate.
 proc register_clock_pins {net} {
   set pins {}
@@ -140,7 +140,7 @@ set link_pins [register_clock_pins [[$link_gate findITerm GCLK] getNet]]
 set all_pins [register_clock_pins [[$block findBTerm clk] getNet]]
 estimate_parasitics -placement
 set derate_ratio [expr {1.05 / 0.95}]
-set target [expr {[mean_arrival $all_pins] - 15.0}]
+set target [expr {[mean_arrival $all_pins] - 25.0}]
 set gate_clock [$link_gate findITerm CLK]
 set best [$gate_clock getNet]
 set best_arrival [expr {[mean_arrival $link_pins] * $derate_ratio}]

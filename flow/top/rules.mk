@@ -22,7 +22,7 @@ TOP_TILE_CHAINS := build/mxu_tile/flow/results/asap7/mxu_tile/base/scan_chains.j
 # Synthesis
 TOP_SOURCES := rtl/mxu_pkg.sv \
   $(filter-out rtl/mxu_pkg.sv rtl/mxu_tile.sv rtl/mxu_cell%.sv,$(sort $(wildcard rtl/*.sv))) \
-  rtl/mxu_tile.sv macros/fakeregfile_64x64.sv
+  rtl/mxu_tile.sv
 TOP_SYNTH := $(TOP_BUILD)/synth
 TOP_NETLIST := $(TOP_SYNTH)/mxu_top.v
 
