@@ -7,7 +7,9 @@ that was about 13,400 hold buffers, a tenth of the design, each toggling
 whenever the flop in front of it changes. These runs find the causes and
 fix them at the source. The "before" layouts are the committed flow at
 c2982b1 rebuilt on this machine (the layouts of runs tile-r2 and top-r7);
-the "after" layouts are runs tile-r3 and top-r11.
+the "after" layouts are runs tile-r3 and top-r14, which the release run
+rebuilt unchanged from a clean checkout (runs/release.rst). Cell counts
+leave out fill, tap, end-cap and decap cells and the macros.
 
 ``make hold-cells-tile`` and ``make hold-cells-top`` classify every hold
 buffer of a routed level by what it delays, following chains of hold
@@ -73,10 +75,11 @@ Fixes
   809 to 353 at the top, where lockup latches and clock changes split the
   chains into shorter runs. The placement's chain record is kept beside the
   routed one, and the scan checks read each against its own layout.
-* The link's clock gate takes its clock from the tree net that brings its
-  registers about 15 ps ahead of the mean at the fast corner
-  (flow/top/cts_post.tcl), which leaves most port bits one hold buffer or
-  none.
+* The link's clock gate takes its clock from the tree net within 60 um
+  whose estimate brings its registers nearest 25 ps ahead of the mean at the
+  fast corner (flow/top/cts_post.tcl). In top-r14 it moved them from about
+  20 ps behind the mean to about level with it, and the input-register
+  class fell from 804 to 387.
 * The tile drives its read slice and scan outputs for 18 fF with a 50 ps
   edge (the tile's constraints), since those pins drive spine wire. Its
   output drivers became BUFx12. This alone took the return-bus class from
@@ -99,34 +102,38 @@ Results
      - 1,148
      - 38
      - 1,693
-     - 170
+     - 120
    * - Input register
      - 196
      - 167
      - 804
-     - 423
+     - 387
    * - Crossing
      - 0
      - 0
      - 12
-     - 0
+     - 1
    * - Other
      - 8
      - 3
      - 120
-     - 308
+     - 397
    * - Total
      - 1,352
      - 208
      - 2,629
-     - 901
+     - 905
    * - Of these, chained behind another
      - 120
      - 74
      - 688
-     - 400
+     - 332
 
-Across the unit the hold buffers fell from 13,445 to 2,565. At the top,
+Across the unit the hold buffers fell from 13,445 to 2,569. The top's
+count moved between 741 and 1,182 over runs top-r9 to top-r14 as the
+link's gate landed on different tree nets, because the tree step's
+estimate of its registers' arrival came 5 to 20 ps early against the
+routed layout. At the top,
 moving the link's registers earlier shifted part of the need to the paths
 from those registers into the queue, which is why "other" grew.
 
@@ -136,7 +143,7 @@ from those registers into the queue, which is why "other" grew.
    * - Top, buffers by stage
      - Before (top-r7)
      - Top-r9 (tile drive)
-     - After (top-r11)
+     - After (top-r14)
    * - Global placement
      - 3,260
      - 2,782
@@ -148,16 +155,18 @@ from those registers into the queue, which is why "other" grew.
    * - Global-route repair
      - 1,778
      - 1,436
-     - 1
+     - 2
    * - Cells of the routed level
-     - 14,118
-     - not read
-     - 7,810
+     - 14,107
+     - not kept
+     - 8,014
 
-The routed tile fell from 14,044 to 12,915 cells. Sign-off's timing of the
-new layouts is in the sign-off records; in the flow's own reports the
-tile's setup slack went from +38.1 to +37.4 ps at SS and its hold from
-+13.1 to +8.1 ps at FF.
+The routed tile fell from 14,044 to 12,915 cells. In sign-off's timing the
+tile went from +53.0 to +48.0 ps of setup at SS and from +12.6 to +7.2 ps
+of hold at FF, and the top from +243.7 to +255.5 ps and from +13.3 to
++5.9 ps, in every mode. Flat timing of the unit on tile-r3 and top-r11 read
++5.6 ps of hold at FF in func, mbist and shift; the release run gives the
+figures of the final layouts.
 
 Not done: the tile's input registers keep 167 hold buffers, because its
 minimum input delay of zero stands for the top's nearest spine register;

@@ -19,27 +19,30 @@ tile-r1,clock tree,43.5,0,15.0,not run,not run,1977.0,14624,own LVT tree with sk
 tile-r1,global route,36.1,0,15.0,0,not run,1981.0,14671,47 more hold buffers
 tile-r1,detailed route,38.1,0,13.1,0,0,1981.0,14671,flow's report on extracted wires; hold at FF
 tile-r1,sign-off,53.0,0,12.6,0,0,1981.0,14671,timing and layout checks pass; the whole run misses coverage and gatesim and mutants on the top's bench and RTL
-top-r1,clock tree,226.7,0,13.4,not run,not run,not read,not read,final tile views; scan flops and chains; tree skew bound 25 ps; SRAM clock pins hung on tree nets; 2336 hold buffers
-top-r1,global route,188.9,0,15.0,0,not run,not read,not read,1292 more hold buffers
-top-r1,sign-off,240.3,0,-190.5,0,0,1925.7,not read,timing and layout; hold in shift at reg_clk to clk D pins; six scan_in ports without buffer; drop 4.04% VDD and 2.89% VSS
+top-r1,clock tree,226.7,0,13.4,not run,not run,not kept,not kept,final tile views; scan flops and chains; tree skew bound 25 ps; SRAM clock pins hung on tree nets; 2336 hold buffers
+top-r1,global route,188.9,0,15.0,0,not run,not kept,not kept,1292 more hold buffers
+top-r1,sign-off,240.3,0,-190.5,0,0,1925.7,not kept,timing and layout; hold in shift at reg_clk to clk D pins; six scan_in ports without buffer; drop 4.04% VDD and 2.89% VSS
 top-r2,sign-off,274.7,0,13.1,0,0,1862.9,14497,M8 2 um at 6 um and M9 16 um; own SRAM clock buffers; only the drop fails: 2.39% VDD at SRAM 0
-top-r3,sign-off drop,not run,not run,not run,not run,not run,not read,not read,M9 30 um wide: 2.20% VDD at SRAM 0
-top-r4,detailed placement,209.0,0,not read,0,not run,1572.0,not read,SRAM 2 above tile 1's scan-in pins; scan check passes
-top-r4,clock tree,172.7,0,15.0,not run,not run,1590.0,not read,SRAM leads 35 to 48 ps; 2356 hold buffers; port registers within 7 ps of the mean
-top-r4,global route,223.6,0,15.0,0,not run,1913.0,not read,1763 repair buffers and 440 hold buffers; tightest spot 97%
+top-r3,sign-off drop,not run,not run,not run,not run,not run,not applicable,not applicable,M9 30 um wide: 2.20% VDD at SRAM 0
+top-r4,detailed placement,209.0,0,not kept,0,not run,1572.0,not kept,SRAM 2 above tile 1's scan-in pins; scan check passes
+top-r4,clock tree,172.7,0,15.0,not run,not run,1590.0,not kept,SRAM leads 35 to 48 ps; 2356 hold buffers; port registers within 7 ps of the mean
+top-r4,global route,223.6,0,15.0,0,not run,1913.0,not kept,1763 repair buffers and 440 hold buffers; tightest spot 97%
 top-r4,detailed route,231.4,0,12.7,0,0,1847.5,14286,flow's report at SS and FF with extracted wires
 top-r4,sign-off,232.9,0,12.1,0,0,1847.5,14286,timing and layout checks pass; drop 1.46% VDD and 1.06% VSS; port skew 7.2 ps
 top-r4,whole sign-off,232.9,0,12.1,0,3,1847.5,14286,drc fails M9.W.5: the 30 um M9 straps break the 2 um largest width; structure equiv rtl crossings gatesim levels record fail too
-top-r5,sign-off drop,not run,not run,not run,not run,not run,not read,not read,M9 as bands of 2 um straps; the grid step kept every second one; 1.91% VDD at SRAM 0
-top-r6,detailed placement,212.5,0,not read,0,not run,1568.7,not read,later RTL of the top; seven 2 um M9 straps at 4 um a band; M6 at 1.08 um over the SRAMs
-top-r6,clock tree,165.1,0,15.0,not run,not run,1591.7,not read,2370 hold buffers; SRAM leads 36 to 44 ps at SS after routing
-top-r6,global route,206.2,0,15.0,0,not run,1910.7,not read,1778 repair buffers and 259 hold buffers
+top-r5,sign-off drop,not run,not run,not run,not run,not run,not applicable,not applicable,M9 as bands of 2 um straps; the grid step kept every second one; 1.91% VDD at SRAM 0
+top-r6,detailed placement,212.5,0,not kept,0,not run,1568.7,not kept,later RTL of the top; seven 2 um M9 straps at 4 um a band; M6 at 1.08 um over the SRAMs
+top-r6,clock tree,165.1,0,15.0,not run,not run,1591.7,not kept,2370 hold buffers; SRAM leads 36 to 44 ps at SS after routing
+top-r6,global route,206.2,0,15.0,0,not run,1910.7,not kept,1778 repair buffers and 259 hold buffers
 top-r6,sign-off,291.0,0,13.3,0,0,1845.6,14113,timing and layout pass; drop 1.57% VDD and 1.33% VSS with 15 points a bump
 tile-r2,whole sign-off,53.0,0,12.6,0,0,1981.0,14671,clean checkout at 2b0604d; SIGNOFF PASS with the record
-top-r7,whole sign-off,not read,0,not read,0,0,not read,not read,clean checkout at 1cdb1b6 on tile-r2 and the grid of top-r6; 28 checks pass with slack ir drc lvs mutants levels; gatesim fails from two random starts on a tile assertion; mbist reset crossing fails
-flat-1,flat timing,45.9,0,13.1,not run,not run,not read,not read,top-r7 with eight tile-r2 tiles; every mode; setup at SS and hold at FF
-tile-r3,sign-off timing,48.0,0,7.2,0,not run,not read,12915,margin 5 ps; chains regrouped by clock leaf after the tree; read slice and scan outputs driven for 18 fF; 208 hold buffers against 1352
-top-r8,detailed route,not read,0,not read,0,not run,not read,not read,margin 5 ps and chains regrouped by leaf on tile-r3; 1196 hold buffers; 1445 global-route repair buffers
-top-r9,detailed route,not read,0,not read,0,not run,not read,not read,link clock gate on an earlier tree net; 741 hold buffers; 1436 global-route repair buffers of which 600 on the read-slice returns
-top-r10,detailed route,not read,0,not read,0,not run,not read,not read,router noise cures off: 1 global-route repair buffer and none in global placement; 949 hold buffers
-top-r11,sign-off timing,252.7,0,5.5,0,not run,not read,7810,link gate target by the derates of a hold check; 901 hold buffers; slack and electrical pass
+top-r7,whole sign-off,243.7,0,13.3,0,0,1845.6,14107,clean checkout at 1cdb1b6 on tile-r2 and the grid of top-r6; 28 checks pass with slack ir drc lvs mutants levels; gatesim fails from two random starts on a tile assertion; mbist reset crossing fails; setup hold area and cells read from its rebuild at c2982b1 on this machine
+flat-1,flat timing,45.9,0,13.1,not run,not run,not applicable,not applicable,top-r7 with eight tile-r2 tiles; every mode; setup at SS and hold at FF
+tile-r3,sign-off timing,48.0,0,7.2,0,not run,1887.2,12915,margin 5 ps; chains regrouped by clock leaf after the tree; read slice and scan outputs driven for 18 fF; 208 hold buffers against 1352
+top-r8,detailed route,not kept,0,not kept,0,not run,not kept,not kept,margin 5 ps and chains regrouped by leaf on tile-r3; 1196 hold buffers; 1445 global-route repair buffers
+top-r9,detailed route,not kept,0,not kept,0,not run,not kept,not kept,link clock gate on an earlier tree net; 741 hold buffers; 1436 global-route repair buffers of which 600 on the read-slice returns
+top-r10,detailed route,not kept,0,not kept,0,not run,not kept,not kept,router noise cures off: 1 global-route repair buffer and none in global placement; 949 hold buffers
+top-r11,sign-off timing,252.7,0,5.5,0,not run,not kept,7799,link gate target by the derates of a hold check; 901 hold buffers; slack and electrical pass
+top-r12,detailed route,not kept,0,not kept,0,not run,not kept,7944,reset bypass as kept cells; 822 hold buffers; reset cone check passes on the synthesized and routed netlists
+top-r13,sign-off timing,234.1,0,4.8,0,not run,not kept,not kept,TAP reset released on tck; crossings pass; electrical fails: one scan port buffer at 320.5 ps and the three reset ports without a buffer; 1182 hold buffers
+top-r14,sign-off timing,255.5,0,5.9,0,not run,1339.4,8014,reset port buffers and BUFx6f scan port buffers; link gate aimed 25 ps ahead; 905 hold buffers; slack electrical and crossings pass

@@ -2,17 +2,35 @@ name,figure,value
 mxu_tile,bench_bf16_updates_per_cycle,1
 mxu_tile,bench_fp8_updates_per_cycle,1
 mxu_tile,bench_int8_updates_per_cycle,1
-mxu_tile,bench_workload_end_ns,5273.1
-mxu_tile,bench_workload_start_ns,141.9
-mxu_tile,cell_area_um2,1963.07
+mxu_tile,bench_workload_end_ns,5465.6
+mxu_tile,bench_workload_start_ns,334.4
+mxu_tile,cell_area_um2,1887.25
 mxu_tile,core_area_um2,3126.89
 mxu_tile,die_area_um2,3126.89
 mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,2
-mxu_tile,hold_slack_ns,0.012606
+mxu_tile,hold_slack_ns,0.007172
 mxu_tile,period_ns,1.25
-mxu_tile,power_mw,5.96642
-mxu_tile,setup_slack_ns,0.052967
-mxu_tile,synth_cells,12078
+mxu_tile,power_mw,5.63898
+mxu_tile,setup_slack_ns,0.047988
+mxu_tile,synth_cells,12103
 mxu_tile,timed_endpoints,7782
-mxu_tile,wire_length_um,54994.4
+mxu_tile,wire_length_um,58334.9
+mxu_top,bench_bf16_updates_per_cycle,1
+mxu_top,bench_fp8_updates_per_cycle,1
+mxu_top,bench_int8_updates_per_cycle,1
+mxu_top,bench_workload_end_ns,5465.6
+mxu_top,bench_workload_start_ns,334.4
+mxu_top,cell_area_um2,1339.42
+mxu_top,core_area_um2,37552
+mxu_top,die_area_um2,37552
+mxu_top,excepted_endpoints,1455
+mxu_top,exceptions,18
+mxu_top,hold_slack_ns,0.005908
+mxu_top,max_delays_ns,6.25
+mxu_top,period_ns,1.25
+mxu_top,power_mw,75.3797
+mxu_top,setup_slack_ns,0.255537
+mxu_top,synth_cells,5909
+mxu_top,timed_endpoints,17453
+mxu_top,wire_length_um,180624
