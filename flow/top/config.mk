@@ -81,6 +81,9 @@ export SETUP_SLACK_MARGIN = 20
 # lost under 3 ps of it against repair's estimate (run top-r6)
 export HOLD_SLACK_MARGIN ?= 5
 
+# Detailed routing
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_post.tcl
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/supply_rc.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl

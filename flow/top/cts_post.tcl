@@ -1,16 +1,101 @@
-# Queue SRAM clock pins back on the tree, then timing repair
+# Link clock gate and queue SRAM clock pins on the tree, then timing repair
 
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set lead 40.0
+set reach [ord::microns_to_dbu 40.0]
+set block [ord::get_db_block]
+
+# Link clock gate on an earlier tree net
+# The operand ports' registers sit behind the link's clock gate, whose leaf
+# came 21 ps after the mean register arrival that the port budgets count
+# from. With the budgets' zero hold, each port bit then took three or four
+# hold buffers. The gate takes its clock from the tree net within 60 um
+# that brings its registers nearest 25 ps ahead of the mean at the fast
+# corner, since routing puts them 5 to 20 ps later than this estimate. A
+# hold check takes the mean early and the registers late, so their arrival
+# is scaled by the ratio of the late to the early derate. This comes before
+# the SRAMs' clock buffers, which lead the link's registers.
+proc register_clock_pins {net} {
+  set pins {}
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} continue
+    set inst [$sink getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || ([string match ICG* $master] && [[$sink getMTerm] getName] eq "CLK")} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[register_clock_pins [$output getNet]]
+        }
+      }
+    } elseif {[[$sink getMTerm] getName] eq "CLK" && [regexp {DFF|SDF} $master]} {
+      lappend pins [sta::db_to_sta_pin $sink]
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_min_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set link_gate [$block findInst u_link.u_clock_gate.icg]
+set link_pins [register_clock_pins [[$link_gate findITerm GCLK] getNet]]
+set all_pins [register_clock_pins [[$block findBTerm clk] getNet]]
+estimate_parasitics -placement
+set derate_ratio [expr {1.05 / 0.95}]
+set target [expr {[mean_arrival $all_pins] - 25.0}]
+set gate_clock [$link_gate findITerm CLK]
+set best [$gate_clock getNet]
+set best_arrival [expr {[mean_arrival $link_pins] * $derate_ratio}]
+puts [format "Link gate on %s: its %d registers at %.1f ps, target %.1f ps" \
+  [$best getName] [llength $link_pins] $best_arrival $target]
+lassign [$link_gate getLocation] x y
+set link_reach [ord::microns_to_dbu 60.0]
+set candidates {}
+set nets [list [[[$block findBTerm clk] getNet] getName]]
+set seen [dict create]
+while {[llength $nets]} {
+  set nets [lassign $nets name]
+  set net [$block findNet $name]
+  foreach sink [$net getITerms] {
+    set inst [$sink getInst]
+    if {![$sink isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    if {[$output getNet] eq "NULL" || [dict exists $seen [[$output getNet] getName]]} continue
+    dict set seen [[$output getNet] getName] 1
+    lappend nets [[$output getNet] getName]
+    lassign [$inst getLocation] bx by
+    if {abs($bx - $x) + abs($by - $y) <= $link_reach && ![string match sram_clock* [[$output getNet] getName]]} {
+      lappend candidates [$output getNet]
+    }
+  }
+}
+foreach net $candidates {
+  $gate_clock disconnect
+  $gate_clock connect $net
+  estimate_parasitics -placement
+  set arrival [expr {[mean_arrival $link_pins] * $derate_ratio}]
+  if {abs($arrival - $target) < abs($best_arrival - $target)} {
+    set best $net
+    set best_arrival $arrival
+  }
+}
+$gate_clock disconnect
+$gate_clock connect $best
+puts [format "Link gate on %s: its registers at %.1f ps" [$best getName] $best_arrival]
+
+# Queue SRAM clock buffers
 # The SRAMs ask 50 ps of hold on every input. Each SRAM gets a clock buffer of
 # its own beside its clock pins, fed from the tree net within 40 um that
 # brings the pins nearest 40 ps ahead of the earliest register that drives
 # the SRAM, so that its inputs get the hold without hold buffers. A pin hung
 # straight on a tree net came 30 ps late, with a 99 ps edge, behind the long
 # wire and the net's other loads.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set lead 40.0
-set reach [ord::microns_to_dbu 40.0]
-set block [ord::get_db_block]
 
 # Buffer outputs of the tree below the SRAMs' old clock net
 set tree_outputs {}
@@ -99,87 +184,6 @@ dict for {name iterms} $pins_by_macro {
   incr index
 }
 detailed_placement
-
-# Link clock gate on an earlier tree net
-# The operand ports' registers sit behind the link's clock gate, whose leaf
-# came 21 ps after the mean register arrival that the port budgets count
-# from. With the budgets' zero hold, each port bit then took three or four
-# hold buffers. The gate takes its clock from the tree net within 60 um
-# that brings its registers nearest 25 ps ahead of the mean at the fast
-# corner, since routing puts them 5 to 20 ps later than this estimate. A hold check takes the mean early and the registers late, so
-# their arrival is scaled by the ratio of the late to the early derate.
-proc register_clock_pins {net} {
-  set pins {}
-  foreach sink [$net getITerms] {
-    if {![$sink isInputSignal]} continue
-    set inst [$sink getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || ([string match ICG* $master] && [[$sink getMTerm] getName] eq "CLK")} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pins {*}[register_clock_pins [$output getNet]]
-        }
-      }
-    } elseif {[[$sink getMTerm] getName] eq "CLK" && [regexp {DFF|SDF} $master]} {
-      lappend pins [sta::db_to_sta_pin $sink]
-    }
-  }
-  return $pins
-}
-
-proc mean_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_min_rise]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
-set link_gate [$block findInst u_link.u_clock_gate.icg]
-set link_pins [register_clock_pins [[$link_gate findITerm GCLK] getNet]]
-set all_pins [register_clock_pins [[$block findBTerm clk] getNet]]
-estimate_parasitics -placement
-set derate_ratio [expr {1.05 / 0.95}]
-set target [expr {[mean_arrival $all_pins] - 25.0}]
-set gate_clock [$link_gate findITerm CLK]
-set best [$gate_clock getNet]
-set best_arrival [expr {[mean_arrival $link_pins] * $derate_ratio}]
-puts [format "Link gate on %s: its %d registers at %.1f ps, target %.1f ps" \
-  [$best getName] [llength $link_pins] $best_arrival $target]
-lassign [$link_gate getLocation] x y
-set reach [ord::microns_to_dbu 60.0]
-set candidates {}
-set nets [list [[[$block findBTerm clk] getNet] getName]]
-set seen [dict create]
-while {[llength $nets]} {
-  set nets [lassign $nets name]
-  set net [$block findNet $name]
-  foreach sink [$net getITerms] {
-    set inst [$sink getInst]
-    if {![$sink isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    if {[$output getNet] eq "NULL" || [dict exists $seen [[$output getNet] getName]]} continue
-    dict set seen [[$output getNet] getName] 1
-    lappend nets [[$output getNet] getName]
-    lassign [$inst getLocation] bx by
-    if {abs($bx - $x) + abs($by - $y) <= $reach && ![string match sram_clock* [[$output getNet] getName]]} {
-      lappend candidates [$output getNet]
-    }
-  }
-}
-foreach net $candidates {
-  $gate_clock disconnect
-  $gate_clock connect $net
-  estimate_parasitics -placement
-  set arrival [expr {[mean_arrival $link_pins] * $derate_ratio}]
-  if {abs($arrival - $target) < abs($best_arrival - $target)} {
-    set best $net
-    set best_arrival $arrival
-  }
-}
-$gate_clock disconnect
-$gate_clock connect $best
-puts [format "Link gate on %s: its registers at %.1f ps" [$best getName] $best_arrival]
 
 # Port budgets now count from the built tree
 set ::clock_tree_built 1

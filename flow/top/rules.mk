@@ -100,7 +100,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/stamps/grt
 route-top: $(TOP_RESULTS)/5_route.odb
 
 $(TOP_BUILD)/stamps/route: $(TOP_RESULTS)/5_1_grt.odb FORCE
-	$(call update_stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG))
+	$(call update_stamp,$(TOP_RESULTS)/5_1_grt.odb $(TOP_CONFIG) flow/top/route_post.tcl tools/routed_repair.tcl)
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_BUILD)/stamps/route
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
