@@ -9,8 +9,6 @@ OPENROAD ?= openroad
 include tools/tools.mk
 -include flow/top/rules.mk
 include checks.mk
--include tb/rules.mk
--include flow/handoff/rules.mk
 
 .PHONY: hold-cells-tile synth-tile floorplan-tile place-tile equivalence-tile check-floorplan-tile \
   check-scan-tile scan-shift-tile cts-tile grt-tile route-tile final-tile views-tile picture-tile
@@ -210,3 +208,7 @@ hold-cells-tile: $(TILE_FINAL)/mxu_tile.def
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -exit -threads $(THREADS) scripts/hold_cells.tcl \
 	  > $(TILE_BUILD)/hold_cells.log 2>&1 || { tail -20 $(TILE_BUILD)/hold_cells.log; exit 1; }
 	cat $(TILE_BUILD)/hold_cells_summary.txt
+
+# Rules that name the results above: the routed unit's BIST and the hand-off views
+include tb/rules.mk
+include flow/handoff/rules.mk
