@@ -7,7 +7,7 @@ that was about 13,400 hold buffers, a tenth of the design, each toggling
 whenever the flop in front of it changes. These runs find the causes and
 fix them at the source. The "before" layouts are the committed flow at
 c2982b1 rebuilt on this machine (the layouts of runs tile-r2 and top-r7);
-the "after" layouts are runs tile-r3 and top-r14, which the release run
+the "after" layouts are runs tile-r3 and top-r16, which the release run
 rebuilt unchanged from a clean checkout (runs/release.rst). Cell counts
 leave out fill, tap, end-cap and decap cells and the macros.
 
@@ -77,9 +77,11 @@ Fixes
   routed one, and the scan checks read each against its own layout.
 * The link's clock gate takes its clock from the tree net within 60 um
   whose estimate brings its registers nearest 25 ps ahead of the mean at the
-  fast corner (flow/top/cts_post.tcl). In top-r14 it moved them from about
-  20 ps behind the mean to about level with it, and the input-register
-  class fell from 804 to 387.
+  fast corner (flow/top/cts_post.tcl), before the SRAMs' clock buffers are
+  chosen. It moved them from about 20 ps behind the mean to about level
+  with it, and the input-register class fell from 804 to 407.
+* One round of hold repair on the routed top's extracted wires, by the tool
+  layer's post-route script.
 * The tile drives its read slice and scan outputs for 18 fF with a 50 ps
   edge (the tile's constraints), since those pins drive spine wire. Its
   output drivers became BUFx12. This alone took the return-bus class from
@@ -102,12 +104,12 @@ Results
      - 1,148
      - 38
      - 1,693
-     - 120
+     - 117
    * - Input register
      - 196
      - 167
      - 804
-     - 387
+     - 407
    * - Crossing
      - 0
      - 0
@@ -117,23 +119,29 @@ Results
      - 8
      - 3
      - 120
-     - 397
+     - 165
    * - Total
      - 1,352
      - 208
      - 2,629
-     - 905
+     - 690
    * - Of these, chained behind another
      - 120
      - 74
      - 688
-     - 332
+     - 209
 
-Across the unit the hold buffers fell from 13,445 to 2,569. The top's
-count moved between 741 and 1,182 over runs top-r9 to top-r14 as the
-link's gate landed on different tree nets, because the tree step's
+Across the unit the hold buffers fell from 13,445 to 2,354, by 82%. The
+top's count moved between 685 and 1,182 over runs top-r9 to top-r16 as
+the link's gate landed on different tree nets, because the tree step's
 estimate of its registers' arrival came 5 to 20 ps early against the
-routed layout. At the top,
+routed layout. In top-r14 the SRAMs' clock buffers were still chosen
+against the link registers' old clock, which left SRAM 0 clocked 17 ps
+after its earliest register; top-r15 chooses them after the link gate
+and the SRAMs lead by 17 to 40 ps again, which took the "other" class
+from 397 to 165. One scan-in path of top-r15 then missed hold by 0.3 ps
+in sign-off, and a post-route round of hold repair on the extracted
+wires added the last 5 buffers (top-r16). At the top,
 moving the link's registers earlier shifted part of the need to the paths
 from those registers into the queue, which is why "other" grew.
 
@@ -143,7 +151,7 @@ from those registers into the queue, which is why "other" grew.
    * - Top, buffers by stage
      - Before (top-r7)
      - Top-r9 (tile drive)
-     - After (top-r14)
+     - After (top-r16)
    * - Global placement
      - 3,260
      - 2,782
@@ -151,22 +159,21 @@ from those registers into the queue, which is why "other" grew.
    * - Placement repair
      - 130
      - 338
-     - 10
+     - 6
    * - Global-route repair
      - 1,778
      - 1,436
-     - 2
+     - 0
    * - Cells of the routed level
      - 14,107
      - not kept
-     - 8,014
+     - 7,776
 
 The routed tile fell from 14,044 to 12,915 cells. In sign-off's timing the
 tile went from +53.0 to +48.0 ps of setup at SS and from +12.6 to +7.2 ps
-of hold at FF, and the top from +243.7 to +255.5 ps and from +13.3 to
-+5.9 ps, in every mode. Flat timing of the unit on tile-r3 and top-r11 read
-+5.6 ps of hold at FF in func, mbist and shift; the release run gives the
-figures of the final layouts.
+of hold at FF, and the top from +243.7 to +252.9 ps and from +13.3 to
++6.1 ps, in every mode (top-r16). The release run gives flat timing of the
+final layouts (runs/flat_timing.rst).
 
 Not done: the tile's input registers keep 167 hold buffers, because its
 minimum input delay of zero stands for the top's nearest spine register;

@@ -46,3 +46,5 @@ top-r11,sign-off timing,252.7,0,5.5,0,not run,not kept,7799,link gate target by 
 top-r12,detailed route,not kept,0,not kept,0,not run,not kept,7944,reset bypass as kept cells; 822 hold buffers; reset cone check passes on the synthesized and routed netlists
 top-r13,sign-off timing,234.1,0,4.8,0,not run,not kept,not kept,TAP reset released on tck; crossings pass; electrical fails: one scan port buffer at 320.5 ps and the three reset ports without a buffer; 1182 hold buffers
 top-r14,sign-off timing,255.5,0,5.9,0,not run,1339.4,8014,reset port buffers and BUFx6f scan port buffers; link gate aimed 25 ps ahead; 905 hold buffers; slack electrical and crossings pass
+top-r15,sign-off timing,252.9,0,-0.3,0,not run,not kept,not kept,link gate re-tapped before the SRAM clock buffers; SRAMs lead 17 to 40 ps again; 685 hold buffers; one scan-in path misses hold by 0.3 ps at FF
+top-r16,sign-off timing,252.9,0,6.1,0,not run,1316.0,7776,one round of hold repair on the routed top's extracted wires added 5 buffers; slack electrical crossings and routing pass
