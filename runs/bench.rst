@@ -168,9 +168,11 @@ The new branches are the ``scan_mode`` arms of the reset synchronizer.
 Sign-off's gate-level check (output folder ``build/so-gatesim``) ran all
 twelve runs on the synthesized and routed netlists. The new and changed runs
 pass from the all-ones start and from seed2, and on the routed netlist from
-seed1 as well. From the other random starts every run, old or new, stops on
-the tile's ``slice_idle`` assertion in the first cycles, which is already an
-open item of the top's sign-off record.
+seed1 as well. From the other random starts every run, old or new, stopped
+on the tile's ``slice_idle`` assertion in the first cycles, as the top's
+sign-off record then listed. With the tile's checks started on a reset held
+for eight edges (Reset checks record), all 24 gate-level items pass from
+every start in the release run.
 
 Three survivors remain:
 
@@ -184,6 +186,37 @@ Three survivors remain:
   the TAP's request, and the TAP cannot raise another within that cycle;
 * one bit of the pair adder's leading-zero count in one cell
   (``u_tile_7``, column 3).
+
+Release candidate
+-----------------
+
+The first release run (commit a7a05d3) drew the mutants anew after the RTL
+changes of the reset synchronizers and the TAP's reset, and five survived:
+the three above (numbered 94, 99 and 3 in that draw) and two new ones.
+
+* Number 19, ``scan_mode`` stuck at 1 at the bypass of the TAP's new
+  synchronizer on ``tck``, which lets ``trst_n`` release the TAP at once.
+  The bench's TAP model now holds the state in Test-Logic-Reset for the
+  four ``tck`` edges after ``trst_n`` rises, and ``+test=reset_tap`` starts a
+  data scan as ``trst_n`` rises, which must read zeros. With the TAP wired to
+  the raw ``trst_n`` in a scratch copy, the run failed::
+
+     FAIL at  2153.250 ns, clk edge 1723: tdo is 1 in TAP state RUN_TEST_IDLE
+
+* Number 0, the low fraction bit of an E5M2 subnormal stuck at 0 in one
+  cell's decoder. The arithmetic cases now set every cell from each E5M2
+  subnormal fraction (0.11, 0.10 and 0.01) in both bytes of every row
+  element. With the decoder's bit stuck at 0 in every cell of a scratch copy,
+  ``+test=hazards+arith`` failed::
+
+     FAIL at  2380.575 ns, clk edge 1904: operation 634 beat 0 lane 0 is 38800000, expected 38c00000
+
+The leading-zero bit in ``u_tile_7`` needs a pair sum whose leading one lies
+below bit 36 of that adder. By our reasoning, two products of one pair
+cancel only a few bits in any format, so no operands were found for it; no
+search over operands was run. It stays listed with the two unobservable
+BIST and TAP mutants. The release run's mutant
+figures are in runs/release.rst.
 
 Own checks seen to fail
 -----------------------
