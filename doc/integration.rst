@@ -8,9 +8,8 @@ M8 and M9 carry only its power grid. The chip connects the unit's signal
 ports at the south edge of its central spine and its supplies through bumps
 over the whole block.
 
-The measured figures below come from runs on the previous design's build,
-whose RTL and constraints are those of the freeze. Each section names its
-run, and the figures will be taken again on the final build.
+The measured figures below come from the release run of release 1.0
+(runs/release.rst), unless a section names another run.
 
 Outline and pins
 ----------------
@@ -81,30 +80,31 @@ the unit has no clock multiplexer.
      - 1.25 ns (800 MHz)
      - 10 ns
      - 339
-     - 269.9 to 282.2
-     - 153.9 to 163.6
+     - 243.7 to 292.0
+     - 141.4 to 169.8
    * - ``reg_clk``
      - 5 ns (200 MHz)
      - 10 ns
      - 108
-     - 79.9 to 82.0
-     - 45.1 to 47.4
+     - 77.7 to 79.2
+     - 42.9 to 44.9
    * - ``tck``
      - 40 ns (25 MHz)
      - 40 ns
      - 9
-     - 89.5 to 91.4
-     - 49.3 to 51.4
+     - 72.1 to 78.7
+     - 38.9 to 43.3
 
 The insertion is counted from the unit's clock pin to the clock pins of the
 registers that ports feed or that feed ports. It was measured by the clock
-report (``make clock-report-top``, here run as ``scripts/clock_report.tcl``
-at 4 threads for each corner) on the routed top with its extracted
-parasitics, and its figures for ``clk`` equal those that run top-r6
-recorded. The port
-registers of ``clk`` lie within 7.7 ps of their mean at SS, and their largest
-insertion of 282.2 ps leaves 138 ps to the 420 ps that the link's output
-budget allows (specification, section Clock structure).
+report (``make clock-report-top``) in the release run, on the routed top with
+its extracted parasitics. The operand link's input registers are clocked
+earliest (243.7 to 245.6 ps at SS), because their clock gate takes an
+earlier tree net so that the zero minimum input delay needs fewer hold
+buffers. The other port registers of ``clk`` lie between 280.6 and 292.0 ps.
+Sign-off measures 35.6 ps from the mean at SS against its bound of 62.5 ps,
+and the largest insertion of 292.0 ps leaves 128 ps to the 420 ps that the
+link's output budget allows (specification, section Clock structure).
 
 The port budgets count from the clock edge at the unit's pin, so the chip
 balances its clock tree to that pin and the insertion above is already
@@ -171,7 +171,9 @@ domain's reset at once and is synchronized inside the unit for its release.
 The chip may drive the three in any order and may reset one domain alone. No
 port accepts a transfer while the logic behind it is in reset, so the chip
 needs no sequencing between them. ``op_ready`` rises at the fifth rising
-``clk`` edge after ``rst_n`` is released. What each reset does is given in the
+``clk`` edge after ``rst_n`` is released. The TAP leaves ``trst_n`` on the
+fourth rising ``tck`` edge after its release, so the chip's TAP controller
+holds ``tms`` at 1 for five ``tck`` cycles before it loads an instruction. What each reset does is given in the
 specification, section Clocks and resets, and what is seen at the ports in
 the interface description, section Resets. The accumulators are not reset.
 
@@ -254,7 +256,7 @@ routed databases. The table gives what each view was checked against.
      - timing of each level at its ports, one corner a file
      - the tile's views time the top in sign-off, and the flat timing across
        the levels, with each tile by its routed netlist, passes in every mode
-       (setup +45.9 ps at SS, hold +13.1 ps at FF). The top's are compared
+       (setup +38.6 ps at SS, hold +6.3 ps at FF, release run). The top's are compared
        with the routed top's own timing at its ports by ``make handoff``.
    * - Verilog
      - the routed netlist of each level
@@ -290,7 +292,7 @@ as estimates wherever they appear.
   figures through the macros, at SS and at FF, use it with a 10% derate and
   so are estimates.
 * The macro's power is not measured. The analysis adds 4 mW for each macro
-  to the 4.46 mW that its Liberty gives at the workload, so the supply
+  to the about 4.5 mW that its Liberty gives at the workload, so the supply
   currents and the drop near the macros are estimates on the safe side. The
   worst VDD drop of the top lies at SRAM 0.
 * The kit gives the macro as an abstract with no drawn layout, so DRC and LVS
@@ -300,8 +302,12 @@ as estimates wherever they appear.
   the two worst drops is therefore an upper bound rather than a measured
   drop at one point.
 
-Not yet delivered
------------------
+Limits of this release
+----------------------
 
-The top is not signed off. The misses that remain are listed with their
-causes in the sign-off pending list.
+Both levels are signed off and the sign-off pending list is empty. The
+figures through the SRAM macros, the SRAMs' power and their empty layout
+are estimates as listed above. Crosstalk is not analysed: neither the kit's
+timing views nor sign-off model it, and the router's crosstalk cures are
+off at the top (tools/README.rst). The unit has no boundary-scan register
+and no pads.

@@ -1,15 +1,15 @@
 Power and IR drop
 =================
 
-oliveira-mxu draws about 79 mW at its workload, on one 0.7 V supply. The
-eight tiles take 47.7 mW of it (5.97 mW each), and the three queue SRAMs and
+oliveira-mxu draws about 75 mW at its workload, on one 0.7 V supply. The
+eight tiles take 45.1 mW of it (5.64 mW each), and the three queue SRAMs and
 the spine's own cells the rest. The workload is the testbench's
 ``+test=workload`` run, which issues back-to-back INT8 rank-2 updates on
 random operands every cycle at 800 MHz. Sign-off's power analysis runs it on
 the final netlist with extracted parasitics at the typical corner (0.7 V,
 25 C). The simulation has no cell delays, so glitch power is left out.
 
-The figures on this page were run from the previous design's build. Each
+The figures on this page come from the release run of release 1.0. Each
 generated table names the layout it was taken from.
 
 Drop requirement
@@ -71,7 +71,7 @@ Caveats
 -------
 
 The SRAM's power is an estimate. The specification counts each SRAM as
-4 mW, but the analysis adds those 4 mW to the 4.46 mW that the SRAM's
+4 mW, but the analysis adds those 4 mW to the about 4.5 mW that the SRAM's
 Liberty gives at the workload, so each SRAM draws about 8.5 mW. The drop
 near the SRAMs is therefore on the safe side.
 

@@ -25,7 +25,7 @@ adds do not invert.
 
 The tables below are generated from the routed top's DEF and the chain
 records of both levels, so they describe the build they were generated from
-(the previous design's build for now). The same rows go to the tester as a
+(the release run of release 1.0). The same rows go to the tester as a
 CSV file, which also carries each port's layer and position and each
 latch's clock and placement.
 

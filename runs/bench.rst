@@ -218,6 +218,26 @@ search over operands was run. It stays listed with the two unobservable
 BIST and TAP mutants. The release run's mutant
 figures are in runs/release.rst.
 
+The tile's own whole run draws from the tile's RTL alone, and four mutants
+survive there, in the release candidate and the release alike (26 of 30
+caught, bar 85%; 20 of 20 in control logic):
+
+* number 4, one all-zero flag of the pair's leading-zero count stuck at 1
+  (column 1), which needs a pair sum with a long run of leading zeros, as
+  the top's number 3 does, and has no test;
+* number 8, the clock inverted at the clock gate of one aligner bank
+  (column 0). The bank then takes its data at the falling edge, half a cycle
+  early. No run reads that bank in a way that shows it, and we did not find
+  one, so it has no test;
+* number 16, the BF16 choice inverted for the multiplier's zero flag only
+  (column 1). We emulated it in every column of a scratch copy and ran five
+  more typed BF16 cases with flushed subnormals whose bytes read as nonzero
+  FP8 values. Every run passed, so the flag seems to matter only where the
+  significand is zero anyway. It has no test;
+* number 22, the pair's exponent taken from the FP8 path in BF16 mode
+  (column 1). A BF16 product needs no rounding in the pair, so by our
+  reasoning both exponents agree. This was not proved.
+
 Own checks seen to fail
 -----------------------
 

@@ -19,7 +19,12 @@ table), so the same SPEF files serve both corners.
 Results
 -------
 
-The first pair of sessions read the top of 08:58, at 2 threads each:
+The figures come from the release run (runs/release.rst), which ran ``make
+flat-timing`` at commit 4a2ed20 on the routed top of run top-r16 with eight
+copies of the routed tile of run tile-r3, both rebuilt from a clean
+checkout (run flat-2). Each session took about 2 minutes at 4 threads, from
+14:41 to 14:52. The first release candidate's run, at commit a7a05d3, gave
+the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -28,36 +33,35 @@ The first pair of sessions read the top of 08:58, at 2 threads each:
      - Setup at SS
      - Hold at FF
    * - func
-     - 45.9 ps
-     - not valid (see below)
+     - +38.6 ps
+     - +6.3 ps
    * - mbist
-     - 45.9 ps
-     - not judged
+     - +38.6 ps
+     - +6.3 ps
    * - shift
-     - not valid (see below)
-     - not judged
+     - +403.1 ps
+     - +6.3 ps
 
 The worst setup path in func and mbist lies inside a tile::
 
-   Startpoint: u_tile_4/column[2].grid_cell.multiply.shift[0]$_DFF_P_
-   Endpoint: u_tile_4/column[2].grid_cell.pair.term_exponent[9]$_DFF_P_
-                               1457.7   data required time
-                              -1411.8   data arrival time
-                                 45.9   slack (MET)
+   Startpoint: u_tile_0/column[0].grid_cell.multiply.shift[0]$_DFF_P_
+   Endpoint: u_tile_0/column[0].grid_cell.pair.term_exponent[9]$_DFF_P_
 
-The tile's own sign-off reads 53.0 ps of setup and 12.6 ps of hold, and the
-top's 232.9 ps and 12.1 ps with the tile's view, so the tile's paths lose
-about 7 ps of setup under the top's clock tree.
+The tile's own sign-off reads +48.0 ps there, so the tile's paths lose
+9.4 ps of setup under the top's clock tree, which reaches the tile's pin
+at 84 to 95 ps at FF and 141 to 156 ps at SS. The worst hold path in every
+mode runs from ``reg_wdata[0]`` to ``u_register_port.data_q[0]``, at the
+top, where sign-off with the tile's views reads +6.1 ps. In shift the worst
+setup path runs from ``rst_n`` to ``op_ready`` under its maximum delay.
 
-The final top was written anew at 09:30:43 while the sessions for shift at
-SS and func at FF were running. Both then found 9,103 drivers with part of
-their wires missing, with warnings such as::
+Every session found 352 drivers without extracted wires, which are the 44
+unloaded outputs of each tile's adder cells, and no driver with part of its
+wires missing.
 
-   Warning 1651: build/mxu_top/final/mxu_top.spef line 30881, hold7038 not connected to net _00001_.
-
-so they read the new SPEF against the old netlist and failed, as they
-should. Their figures (444.2 ps of setup in shift, and -1.4 ps of hold in
-func from ``u_link.row_q[18]`` to the first queue SRAM) stand for no layout.
+An earlier pair of sessions (run flat-1, on top-r7 and tile-r2) read
++45.9 ps of setup in func and mbist; two of its sessions read a SPEF that
+was written anew while they ran and stand for no layout. The release run's
+sessions ran on one consistent set of routed netlists.
 
 Failure on a bad input
 ----------------------
@@ -72,9 +76,5 @@ and exits with 1.
 Not run
 -------
 
-The sessions for mbist and shift at FF had not finished when this record was
-written, and none has yet run on one consistent copy of the new top. A copy
-of the SDC with the clock period cut to 625 ps is in
-``build/flat_timing/bad/`` but was not run. Hold at SS and setup at FF are not
-reported. Each session takes about 5 minutes at 2 threads, most of it in the
-SDC's port budgets.
+Hold at SS and setup at FF are not reported. A copy of the SDC with a cut
+clock period was prepared but not run.

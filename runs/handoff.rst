@@ -283,3 +283,40 @@ Not checked
   between clocks, which the comparison does not time.
 * The SRAM's layout is absent from the GDS, and its timing at SS and FF is
   its typical view.
+
+Release run
+-----------
+
+The release run (runs/release.rst) ran ``make handoff`` in a clean clone at
+commit 4a2ed20 on the routed layouts of runs tile-r3 and top-r16, with the
+Makefile's 8 threads, in 3 min 53 s. All 76 read-back and comparison items
+passed. Since the run above, a level's netlist may leave unannotated only as
+many drivers as it has nets that drive nothing, in place of a fixed count
+for each level; the release run found 0 of 40 at the top and 44 of 44 in
+the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``mxu_top``
+     - ``mxu_tile``
+   * - GDS
+     - 202 cells, 41,675 placed instances, shapes at most 0.063 um outside
+       the die
+     - 165 cells, 25,884 placed instances
+   * - LEF
+     - 500 pins, 997 shapes, as the DEF
+     - 235 pins, 293 shapes, as the DEF
+   * - Liberty, SS, FF, TT
+     - 498 pins each, no warning
+     - 233 pins each, no warning
+   * - SDC, each mode, timed at SS
+     - setup +246.7 ps (func, mbist), +403.2 ps (shift), hold +20.1 ps
+     - setup +38.7 ps (func), hold +23.8 ps
+
+The top's models against its routed timing, 1,968 arcs a corner, stayed
+within -1.31 ps and +11.88 ps (SS), -0.52 ps and +6.91 ps (FF) and -0.71 ps
+and +8.58 ps (TT), inside the tolerance of 3 ps optimistic and 30 ps
+pessimistic. The SDC read-backs time each file at SS with the macros'
+views, so their slacks are not sign-off's.

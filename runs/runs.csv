@@ -48,3 +48,6 @@ top-r13,sign-off timing,234.1,0,4.8,0,not run,not kept,not kept,TAP reset releas
 top-r14,sign-off timing,255.5,0,5.9,0,not run,1339.4,8014,reset port buffers and BUFx6f scan port buffers; link gate aimed 25 ps ahead; 905 hold buffers; slack electrical and crossings pass
 top-r15,sign-off timing,252.9,0,-0.3,0,not run,not kept,not kept,link gate re-tapped before the SRAM clock buffers; SRAMs lead 17 to 40 ps again; 685 hold buffers; one scan-in path misses hold by 0.3 ps at FF
 top-r16,sign-off timing,252.9,0,6.1,0,not run,1316.0,7776,one round of hold repair on the routed top's extracted wires added 5 buffers; slack electrical crossings and routing pass
+tile-r4,whole sign-off,48.0,0,7.2,0,0,1887.2,12915,release run at 4a2ed20 from a clean checkout; rebuilds tile-r3 unchanged; SIGNOFF PASS with the record
+top-r17,whole sign-off,252.9,0,6.1,0,0,1316.0,7776,release run at 4a2ed20 from a clean checkout; rebuilds top-r16 unchanged; SIGNOFF PASS with the record; own checks and hand-off pass
+flat-2,flat timing,38.6,0,6.3,not run,not run,not applicable,not applicable,release run on top-r17 with eight tile-r4 tiles; every mode; setup at SS and hold at FF

@@ -21,16 +21,16 @@ mxu_top,bench_fp8_updates_per_cycle,1
 mxu_top,bench_int8_updates_per_cycle,1
 mxu_top,bench_workload_end_ns,5465.6
 mxu_top,bench_workload_start_ns,334.4
-mxu_top,cell_area_um2,1339.42
+mxu_top,cell_area_um2,1315.98
 mxu_top,core_area_um2,37552
 mxu_top,die_area_um2,37552
 mxu_top,excepted_endpoints,1455
 mxu_top,exceptions,18
-mxu_top,hold_slack_ns,0.005908
+mxu_top,hold_slack_ns,0.006089
 mxu_top,max_delays_ns,6.25
 mxu_top,period_ns,1.25
-mxu_top,power_mw,75.3797
-mxu_top,setup_slack_ns,0.255537
+mxu_top,power_mw,75.2659
+mxu_top,setup_slack_ns,0.252914
 mxu_top,synth_cells,5909
 mxu_top,timed_endpoints,17453
-mxu_top,wire_length_um,180624
+mxu_top,wire_length_um,179938

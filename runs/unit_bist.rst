@@ -14,7 +14,7 @@ Set-up
 ``make -f Makefile -f tb/rules.mk unit-bist`` runs ``scripts/unit_bist.py``
 on the routed netlists ``build/mxu_top/final/mxu_top.v`` and
 ``build/mxu_tile/final/mxu_tile.v`` of this checkout's build (commit
-16ebfb3). The testbench (``tb/unit_bist_tb.sv``) runs ``clk``, ``reg_clk``
+16ebfb3; the release run's figures are at the end). The testbench (``tb/unit_bist_tb.sv``) runs ``clk``, ``reg_clk``
 and ``tck`` at 1.25, 5 and 40 ns with phases that never line up,
 holds the three resets for 50 ns and checks that ``op_ready`` rises at the
 fifth or sixth ``clk`` edge after ``rst_n``. The link and the register port
@@ -98,3 +98,13 @@ from random ones. It plants a single stuck bit, in macro 1, and the bench's
 ``bist_fault`` run plants another in macro 2 on the RTL. A TAP or main reset
 during a run, and a run with traffic queued, are tested by the bench on the
 RTL and in sign-off's gate-level runs, not here.
+
+Release run
+-----------
+
+In the release run (runs/release.rst) ``make signoff`` ran the target on the
+routed netlists of runs top-r16 and tile-r3, with the TAP's reset now
+released on ``tck``. The tester's five ``tck`` cycles at ``tms`` = 1 after
+``trst_n`` cover that release, and both runs passed as before::
+
+   UNIT BIST PASS: clean status 00000001, fail flags 000, 645 cycles, 2 status scans (1 s); fault 1:37:5:0 in macro 1: status 00001001, fail flags 010, 645 cycles, 2 status scans (1 s); 2 s
