@@ -76,3 +76,18 @@ Changes after the freeze
      - the top's crossing check, which found ``trst_n`` at the TAP's
        registers with no synchronizer once the ``rst_n`` finding was fixed
      - b165dd4
+   * - The queue macro's model takes a stuck-bit option; the bench gains the
+       tests ``bist_fault`` and ``scan_mode``, an echo-synchronizer sweep in
+       ``reset_reg``, a served-flag case in ``reserved``, five ``tck``
+       cycles at ``tms`` = 1 after each TAP reset, and the routed unit's
+       BIST run
+     - mutants that survived the bench (BIST comparator, register-port echo
+       synchronizer, ``scan_mode`` bypass), and the acceptance's BIST
+       through the TAP on the routed netlists
+     - 9cdf97d
+   * - The bench's TAP model holds reset for four ``tck`` edges after
+       ``trst_n`` rises, ``reset_tap`` scans as ``trst_n`` rises, and the
+       arithmetic cases set every cell from each E5M2 subnormal
+     - mutants 19 and 0 of the top's draw, which survived the release
+       candidate's run
+     - 4a2ed20
