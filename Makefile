@@ -212,3 +212,4 @@ hold-cells-tile: $(TILE_FINAL)/mxu_tile.def
 # Rules that name the results above: the routed unit's BIST and the hand-off views
 include tb/rules.mk
 include flow/handoff/rules.mk
+include flow/eco/rules.mk
