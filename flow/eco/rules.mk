@@ -49,3 +49,60 @@ $(ECO_BUILD)/stamps/synth: $(ECO_BUILD)/design.json $(TOP_TILE_VIEWS)/mxu_tile_s
 
 $(ECO_NETLIST): $(ECO_BUILD)/stamps/synth
 	$(call synthesize,mxu_top,$(ECO_SYNTH),$(TOP_SDC),$(ECO_TOP_SOURCES),mxu_tile fakeregfile_64x64,$(TOP_SRAM_LIB) $(TOP_TILE_VIEWS)/mxu_tile_slow.lib)
+
+# ECO stage on the routed 1.0 top
+# The script adds the module's cells beside the register block, and the
+# final stage of the stock flow then writes the layout, netlist and wires of
+# the variant 'updates' as it does for 1.0.
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_RESULTS := $(ECO_FLOW)/results/asap7/mxu_top/updates
+ECO_LOGS := $(ECO_FLOW)/logs/asap7/mxu_top/updates
+ECO_REPORTS := $(ECO_BUILD)/reports
+ECO_CELLS := $(ECO_BUILD)/module/cells.tcl
+ECO_FINAL := $(ECO_BUILD)/final
+ECO_ORFS = $(TOP_ORFS) WORK_HOME=$(CURDIR)/$(ECO_FLOW) FLOW_VARIANT=updates
+
+# Region margin around the read-data register, in um; the nearest ungated
+# clk leaves that share the new flops; repair margins in ps, as the 1.0 flow
+ECO_MARGIN_UM := 1
+ECO_LEAVES := 4
+ECO_SETUP_MARGIN := 20
+ECO_HOLD_MARGIN := 5
+
+.PHONY: eco-top-updates final-top-updates
+
+$(ECO_CELLS): $(ECO_MODULE_NETLIST) flow/eco/module_cells.py
+	$(PYTHON) flow/eco/module_cells.py $< mxu_updates > $@
+
+eco-top-updates: $(ECO_RESULTS)/5_route.odb
+
+$(ECO_BUILD)/stamps/eco: $(ECO_CELLS) $(TOP_FINAL)/mxu_top.def FORCE
+	$(call update_stamp,$(ECO_CELLS) $(TOP_FINAL)/mxu_top.odb $(TOP_FINAL)/mxu_top_scan_chains.json \
+	  $(TOP_SDC) $(TOP_TILE_LIBS) flow/eco/updates.tcl flow/eco/chains.py tools/eco_repair.tcl)
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_BUILD)/stamps/eco
+	rm -rf $(ECO_FLOW) $(ECO_REPORTS) $(ECO_FINAL)
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
+	ECO_START_DB=$(TOP_FINAL)/mxu_top.odb ECO_SDC=$(TOP_SDC) ECO_CELLS=$(ECO_CELLS) \
+	ECO_CHAIN_RECORD=$(TOP_FINAL)/mxu_top_scan_chains.json ECO_RESULTS=$(ECO_RESULTS) ECO_REPORTS=$(ECO_REPORTS) \
+	ECO_SLOW_LIBS="$(TOP_SRAM_LIB) $(TOP_TILE_VIEWS)/mxu_tile_slow.lib" \
+	ECO_FAST_LIBS="$(TOP_SRAM_LIB) $(TOP_TILE_VIEWS)/mxu_tile_fast.lib" \
+	ECO_MARGIN_UM=$(ECO_MARGIN_UM) ECO_LEAVES=$(ECO_LEAVES) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PNR_EXE) -exit -threads $(THREADS) flow/eco/updates.tcl > $(ECO_REPORTS)/eco.log 2>&1 \
+	  || { tail -30 $(ECO_REPORTS)/eco.log; exit 1; }
+	cp $(TOP_FINAL)/mxu_top.sdc $(ECO_RESULTS)/5_route.sdc
+	grep '^ECO:' $(ECO_REPORTS)/eco.log
+
+# Final layout of the ECO top, as for 1.0, with its chain record
+final-top-updates: $(ECO_FINAL)/mxu_top.def
+
+$(ECO_FINAL)/mxu_top.def: $(ECO_RESULTS)/5_route.odb flow/top/supply_rc.tcl flow/top/final.tcl
+	$(ECO_ORFS) do-finish do-gds
+	mkdir -p $(@D)
+	for kind in odb gds v spef sdc def; do \
+	  cp $(ECO_RESULTS)/6_final.$$kind $(@D)/mxu_top.$$kind || exit 1; \
+	done
+	$(PYTHON) flow/eco/chains.py update $(TOP_FINAL)/mxu_top_scan_chains.json \
+	  $(ECO_REPORTS)/insertions.txt $(@D)/mxu_top_scan_chains.json
+	sed -n '/^Corner slow$$/,$$p' $(ECO_LOGS)/6_report.log | grep '^Corner\|MET\|VIOLATED'
