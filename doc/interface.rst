@@ -3,8 +3,8 @@ oliveira-mxu interface description
 
 The core drives oliveira-mxu through four interfaces. It sends operations on
 the operand link and takes read results from the drain, both on ``clk``. A
-register port on ``reg_clk`` gives the unit's identity, its status, a count of
-dropped operations and a scratch register. An IEEE 1149.1 TAP on ``tck`` runs
+register port on ``reg_clk`` gives the unit's identity, its status, counts of
+dropped and issued operations and a scratch register. An IEEE 1149.1 TAP on ``tck`` runs
 the memory BIST. The three clocks are asynchronous to each other in functional
 use, and each clock has a reset.
 
@@ -381,8 +381,9 @@ returns the register's value at one ``clk`` cycle during the access.
    * - 0x00
      - ID
      - read
-     - 0x4D580104
-     - 0x4D580100 plus ``COLS`` in bits 3:0
+     - 0x4D580114
+     - 0x4D580100 plus ``COLS`` in bits 3:0 and the release's minor number
+       in bits 7:4 (1)
    * - 0x01
      - STATUS
      - read
@@ -400,6 +401,12 @@ returns the register's value at one ``clk`` cycle during the access.
      - read and write
      - 0x00000000
      - 32 bits with no effect on the unit
+   * - 0x04
+     - UPDATES
+     - read, write clears
+     - 0x00000000
+     - UPDATE and SET operations issued to the grid, 32 bits, wrapping to 0
+       after 0xFFFFFFFF
    * - others
      -
      - read as 0, writes ignored
@@ -409,6 +416,19 @@ returns the register's value at one ``clk`` cycle during the access.
 Any write to ERROR clears it, whatever the data. Writes to ID and STATUS are
 ignored. The reset column gives the values after ``rst_n``, and
 ``reg_rst_n`` changes no register.
+
+UPDATES counts an UPDATE or SET when it issues from the queue to the grid,
+so it counts every accepted update once. READ_ROW, READ_COL, reserved
+operations (which ERROR counts) and BIST runs are not counted. Any write to
+UPDATES clears it, whatever the data. Software can read UPDATES before and
+after a stretch of work and divide the difference by the cycles between the
+reads to get the sustained rate. Once the unit is idle (STATUS bit 0 reads
+1), UPDATES holds the number of UPDATE and SET operations accepted since the
+last clear or ``rst_n``.
+
+Release 1.0 of the unit reads 0x4D580104 at ID and 0 at address 0x04, and
+ignores writes there. A driver tells the two releases apart by ID bits 7:4.
+The TAP's IDCODE is the same in both.
 
 When the testbench needs all earlier operations to be finished, for example
 before it reads ERROR, it can poll STATUS until bit 0 reads 1. A request takes
@@ -571,6 +591,22 @@ table gives the outcome, or says that the order is free.
        0x80000001.
    * - A read of STATUS or ERROR while operations are in flight
      - The value of one ``clk`` cycle during the access. Which cycle is free.
+   * - A write to UPDATES in the cycle in which an UPDATE or SET issues
+     - The clear comes first and the update is counted after it, so UPDATES
+       reads 1. An update that issued one cycle earlier is cleared, so
+       UPDATES then reads 0 if nothing else issues.
+   * - A read of UPDATES while updates issue
+     - The count at one ``clk`` cycle during the access, so it includes every
+       update that issued before the request was raised and none that issues
+       after ``reg_ack`` rises. Which cycle is free.
+   * - ``rst_n`` while updates issue
+     - UPDATES is cleared. Updates that issue before the reset acts are lost
+       with it, and those lost from the queue are never counted. The first
+       access after the reset ends reads 0, or the updates of operations sent
+       after the reset.
+   * - ``reg_rst_n`` or ``trst_n`` while updates issue
+     - No effect on UPDATES, which goes on counting. The first access after
+       the reset ends reads the count of every update issued so far.
    * - ``op_valid`` at 1 during a main reset
      - No transfer, because ``op_ready`` is 0. The fields are ignored.
    * - A register access during a main reset

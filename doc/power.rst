@@ -76,13 +76,13 @@ Liberty gives at the workload, so each SRAM draws about 8.5 mW. The drop
 near the SRAMs is therefore on the safe side.
 
 The top takes each tile's power from the tile's own whole sign-off run under
-``build/signoff``. Where that run is missing, the top's analysis gives the
-tiles no power and still passes, so ``scripts/ir_table.py`` stops when the
-top draws less than its tiles. The build behind this page had only the
-tile's power and ir checks run, which the top does not take, so its top
-analysis ran with a configuration under ``build/`` that includes the top's
-own and sets the tile to its 5.966 mW. The Peak IR drop record in runs/ gives
-both runs.
+``build/signoff``, which ``make signoff`` runs before the top's. Where that
+run is missing, the top's analysis gives the tiles no power and still passes,
+so ``scripts/ir_table.py`` stops when the top draws less than its tiles. The
+release run behind this page ran the whole sign-off of the tile first, and
+the top's analysis then took the tile's 5.64 mW from it. The column "Added
+for macros and blocks" holds those eight tiles (45.1 mW) and the SRAMs' 4 mW
+each (12 mW).
 
 Tables and maps
 ---------------

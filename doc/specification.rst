@@ -269,7 +269,8 @@ Units
 
 The top level contains the link input register, the operand queue, the issue
 logic, the broadcast spine, the drain output register, the register port, the
-TAP, the memory BIST controller, the clock gates and the reset synchronizers.
+registers, the update counter, the TAP, the memory BIST controller, the clock
+gates and the reset synchronizers.
 
 The queue keeps the 192 data bits of each entry in three ``fakeregfile_64x64``
 macros, one 64-bit third each, 64 entries deep. Both clocks of each macro are
@@ -362,8 +363,8 @@ cycles after the reset before it loads an instruction.
      - Effect
    * - ``rst_n``
      - ``op_ready`` and ``drain_valid`` fall at once. Queue, issue logic,
-       pipeline valid bits, drain, BIST controller and the ERROR and SCRATCH
-       registers are cleared. Accumulators keep their value. Operations still
+       pipeline valid bits, drain, BIST controller and the ERROR, SCRATCH and
+       UPDATES registers are cleared. Accumulators keep their value. Operations still
        queued or in flight are lost. A register access in flight waits for the
        reset to end, then completes once. A BIST run is aborted (see Memory
        BIST and TAP).
@@ -393,6 +394,19 @@ returns the request level it has seen through a third synchronizer, and the
 ``reg_clk`` side takes a new request only when that echo is low. Without it,
 the acknowledge of an access cut short by ``reg_rst_n`` could arrive late and
 complete the next request.
+
+The update counter sits beside the registers. It counts the issue stage's
+registered strobe of an UPDATE or SET (the same strobe that starts the
+spine), so an update that issues in cycle t is in the count from cycle t + 2.
+A write to UPDATES is decoded from the access strobe and passes one register
+before it clears the counter, so that a clear and an update meet in the
+counter exactly as they met at issue. An update in the write's own cycle is
+then counted after the clear, and one a cycle earlier is cleared. The
+counter's read stage follows the register read multiplexer, ahead of the
+register that holds the read data. It returns the count at UPDATES, sets the
+release's minor number in ID, and passes every other read through. Release
+1.1 added the counter as an ECO on the routed 1.0 top, and the section
+Release 1.1 describes how.
 
 Memory BIST and TAP
 -------------------
@@ -590,6 +604,41 @@ by the reset ports. In shift the tester drives ``clk`` and ``reg_clk`` from
 one source. The scan ports stand in the RTL and are tied off until
 stitching. The scan shift simulation runs through all chains of the final
 routed netlist.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the update counter and the release number in ID as an ECO
+on the routed 1.0 top, and the tile is the 1.0 tile. The 1.0 RTL and scripts
+stay as they are, so the 1.0 layouts can still be rebuilt, and the RTL, model
+and testbench changes form one patch that the build applies to a copy.
+
+The counter and its read stage are one small module, ``mxu_updates``. In the
+1.0 netlist the ID value is a constant folded into the read multiplexer and
+address 0x04 reads 0 through it, so all 32 read-data bits change function.
+A resynthesis of the whole patched top rebuilds that logic under new names,
+and no set of its cells could be added to the 1.0 layout. The module is
+therefore synthesized alone with the 1.0 settings (188 cells, 33 of them
+flops), and the ECO inserts it by cutting the 32 input nets of the
+read-data register: each net now feeds the read stage, and the read stage
+drives the register's D pin. Inputs that the 1.0 flops give only as QN get an
+inverter each, nine in all. The patched RTL keeps the same structure, so the
+resynthesized patched top has the same registers as the ECO's netlist, and
+sign-off proves the two equal.
+
+The routed 1.0 top has no free sites, so the ECO removes the fill in a box
+round the read-data register (32.0 by 10.3 um, about 960 fill cells), places
+the new cells there without moving any 1.0 cell, and fills the box again
+after routing. The new flops take their clock from the four ungated ``clk``
+leaves nearest the box, at most ten flops a leaf, because a leaf behind a
+clock gate stops the counter while the gate is off. Each new flop goes to
+the head of the top segment of one of the 33 shortest chains that start on a
+``clk`` flop, between the chain's scan-in buffer and its first flop, so no
+link changes clock and no lockup latch is needed. A buffer of the scan ports'
+size follows each new flop, since the first flop of a chain can lie 200 um
+up the spine. The unit chains then hold 430 to 432 flops, as before. The
+changed nets are routed incrementally, and the new paths are repaired with
+every 1.0 cell and net held.
 
 Sizes and figures
 -----------------

@@ -8,13 +8,14 @@ read_lef $::env(TILE_LEF)
 read_def $::env(ECO_DEF)
 
 # The region, with a few microns round it, the new cells highlighted and the
-# fill and supply mesh hidden
+# fill, wires and supply mesh hidden
 set region [split $::env(ECO_REGION_UM)]
 lassign $region x0 y0 x1 y1
 set area [list [expr {$x0 - 4}] [expr {max($y0 - 4, 0)}] [expr {$x1 + 4}] [expr {$y1 + 4}]]
-set new_cells [get_cells u_updates.*]
 gui::show {
   gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Nets/Clock" visible false
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Layers/M1" visible false

@@ -106,3 +106,14 @@ $(ECO_FINAL)/mxu_top.def: $(ECO_RESULTS)/5_route.odb flow/top/supply_rc.tcl flow
 	$(PYTHON) flow/eco/chains.py update $(TOP_FINAL)/mxu_top_scan_chains.json \
 	  $(ECO_REPORTS)/insertions.txt $(@D)/mxu_top_scan_chains.json
 	sed -n '/^Corner slow$$/,$$p' $(ECO_LOGS)/6_report.log | grep '^Corner\|MET\|VIOLATED'
+
+# Picture of the ECO region
+.PHONY: picture-updates
+picture-updates: doc/images/eco_region.png
+
+doc/images/eco_region.png: $(ECO_FINAL)/mxu_top.def flow/eco/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen ECO_DEF=$< ECO_IMAGE=$@ ECO_REGION_UM="$$(cat $(ECO_REPORTS)/region.txt)" \
+	TILE_LEF=$(TOP_TILE_LEF) SRAM_LEF=$(TOP_SRAM_LEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(OPENROAD) -exit flow/eco/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }

@@ -132,6 +132,9 @@ set region [list [expr {int($x_min) - $margin}] [expr {(int($y_min - $margin) / 
 lassign $region region_x0 region_y0 region_x1 region_y1
 set region_center [list [expr {($region_x0 + $region_x1) / 2}] [expr {($region_y0 + $region_y1) / 2}]]
 puts [format "ECO: region %.3f %.3f %.3f %.3f um" {*}[lmap value $region {expr {$value / 1000.0}}]]
+set stream [open $reports/region.txt w]
+puts $stream [lmap value $region {expr {$value / 1000.0}}]
+close $stream
 
 proc inside_region {inst} {
   global region_x0 region_y0 region_x1 region_y1
