@@ -23,20 +23,27 @@ test-model:
 # Every bench run in the simulator's four states, from unknown start values.
 # The bench fails a run where op_ready, drain_valid, drain_beat or reg_ack
 # is unknown once its reset has acted.
-BENCH_SOURCES = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); \
-  print(' '.join(d['files'] + d['bench']['files']))") macros/fakeregfile_64x64.sv $(wildcard tb/cells/*.sv)
-BENCH_RUNS = $(shell $(PYTHON) -c "import json; d = json.load(open('design.json')); \
+# $(call bench_sources,DESIGN_JSON,ROOT) and $(call bench_runs,DESIGN_JSON)
+bench_sources = $(shell $(PYTHON) -c "import json; d = json.load(open('$(1)')); \
+  print(' '.join(d['files'] + d['bench']['files']))") $(2)/macros/fakeregfile_64x64.sv $(wildcard $(2)/tb/cells/*.sv)
+bench_runs = $(shell $(PYTHON) -c "import json; d = json.load(open('$(1)')); \
   print(' '.join(a.replace(' ', ',') for a in d['bench']['plusargs']))")
 
-bench-four-state:
-	mkdir -p build/bench
-	@for run in $(BENCH_RUNS); do \
+# $(call bench_four_state,DESIGN_JSON,ROOT,FOLDER)
+define bench_four_state
+	mkdir -p $(3)
+	@test -f $(1) || { echo "FAIL no design description $(1)"; exit 1; }
+	@for run in $(call bench_runs,$(1)); do \
 	  args=$$(echo $$run | tr ',' ' '); \
-	  log=build/bench/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
-	  $(call simulate,$(BENCH_SOURCES) -Itb,mxu_tb,$$args +period_ns=1.25) > $$log 2>&1; \
+	  log=$(3)/$$(echo $$run | tr -c 'a-z0-9_\n' '_').log; \
+	  $(call simulate,$(call bench_sources,$(1),$(2)) -I$(2)/tb,mxu_tb,$$args +period_ns=1.25) > $$log 2>&1; \
 	  if tail -1 $$log | grep -q "BENCH PASS"; then echo "$$run: pass"; \
 	  else echo "$$run: FAIL ($$log)"; exit 1; fi; \
 	done
+endef
+
+bench-four-state:
+	$(call bench_four_state,design.json,.,build/bench)
 
 # Sign-off runs, each with its own output folder
 signoff-function-top:
@@ -55,9 +62,9 @@ signoff-early-top: views-tile synth-top
 	$(SIGNOFF) run signoff/mxu_top.toml -j $(CI_THREADS) --early build/mxu_top/synth/mxu_top.v \
 	  --out build/signoff/mxu_top.early
 
-# A whole run writes its figures into runs/signoff.csv; SIGNOFF_RECORD= leaves
-# the record alone
-SIGNOFF_RECORD ?= --record
+# A whole run compares its figures with runs/signoff.csv. A development run
+# that is to replace them passes SIGNOFF_RECORD=--record.
+SIGNOFF_RECORD ?=
 
 signoff-tile: final-tile views-tile equivalence-tile check-scan-tile scan-shift-tile
 	$(SIGNOFF) run signoff/mxu_tile.toml -j $(CI_THREADS) $(SIGNOFF_RECORD)
@@ -74,38 +81,50 @@ vt-share: final-tile final-top
 # and the routed netlist of the top as they stand
 RESET_CONE_BUILD := build/reset_cone
 
-reset-cone-top:
-	mkdir -p $(RESET_CONE_BUILD)
+# $(call reset_cone,TOP_BUILD,FOLDER) reads TOP_BUILD/synth and TOP_BUILD/final
+define reset_cone
+	mkdir -p $(2)
 	@failed=0; \
 	for stage in synth final; do \
-	  RESET_CONE_NETLIST=$(TOP_BUILD)/$$stage/mxu_top.v RESET_CONE_SDC=$(TOP_SDC) \
+	  RESET_CONE_NETLIST=$(1)/$$stage/mxu_top.v RESET_CONE_SDC=$(TOP_SDC) \
 	  RESET_CONE_TILE_LIB=$(TOP_TILE_VIEWS)/mxu_tile_slow.lib PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(STA) -exit -no_init -no_splash scripts/reset_cone.tcl > $(RESET_CONE_BUILD)/$$stage.log 2>&1 \
+	    $(STA) -exit -no_init -no_splash scripts/reset_cone.tcl > $(2)/$$stage.log 2>&1 \
 	    || failed=1; \
-	  grep -h '^PASS\|^FAIL' $(RESET_CONE_BUILD)/$$stage.log \
-	    || { echo "FAIL $$stage: no verdict, see $(RESET_CONE_BUILD)/$$stage.log"; failed=1; }; \
+	  grep -h '^PASS\|^FAIL' $(2)/$$stage.log \
+	    || { echo "FAIL $$stage: no verdict, see $(2)/$$stage.log"; failed=1; }; \
 	done; \
 	exit $$failed
+endef
 
-# Generated tables and drop maps of the documents, from the routed layouts
-# and the whole sign-off runs of both levels. The drop table fails when the
-# two levels' drops at 1.25 times the workload's power exceed 3% on a rail.
+reset-cone-top:
+	$(call reset_cone,$(TOP_BUILD),$(RESET_CONE_BUILD))
+
+# Chain and drop tables of the 1.0 top, from the routed layouts and the whole
+# sign-off runs of both levels, kept in the build. The documents show the
+# release 1.1 top's (doc-tables-updates). The drop table fails when the two
+# levels' drops at 1.25 times the workload's power exceed 3% on a rail.
+DOC_TABLES_1_0 := build/doc_tables
+
 doc-tables:
-	mkdir -p doc/generated
+	mkdir -p $(DOC_TABLES_1_0)
 	$(PYTHON) scripts/chain_table.py --top-def $(TOP_FINAL)/mxu_top.def \
 	  --top-record $(TOP_FINAL)/mxu_top_scan_chains.json --tile-record $(TILE_FINAL)/mxu_tile_scan_chains.json \
-	  --rst doc/generated/chains.rst
+	  --rst $(DOC_TABLES_1_0)/chains.rst
 	$(PYTHON) scripts/ir_table.py --tile build/signoff/mxu_tile --top build/signoff/mxu_top \
-	  --rst doc/generated/ir.rst --tile-map doc/images/ir_tile.png --top-map doc/images/ir_top.png \
-	  --supply doc/generated/supply.rst --bumps signoff/mxu_top.bumps.toml
+	  --rst $(DOC_TABLES_1_0)/ir.rst --tile-map $(DOC_TABLES_1_0)/ir_tile.png --top-map $(DOC_TABLES_1_0)/ir_top.png \
+	  --supply $(DOC_TABLES_1_0)/supply.rst --bumps signoff/mxu_top.bumps.toml
 
 # The project's own checks of what sign-off does not judge
 own-checks: unit-bist doc-tables reset-cone-top bench-four-state check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top \
   scan-shift-tile scan-shift-top clock-report-top vt-share flat-timing
 
+# Release 1.1: both levels as signed off for 1.0, then the ECO top, and the
+# own checks of both tops
 signoff: signoff-tile
 	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory signoff-top-updates
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory own-checks-updates
 
 # The tile through placement, as CI runs it: equivalence of the synthesized
 # and placed netlists, the floorplan and scan targets, and a legal placement
@@ -123,7 +142,7 @@ ci-tile: place-tile check-placed-tile check-floorplan-tile
 
 # Continuous integration
 ci: test-model bench-four-state signoff-function-top signoff-function-tile ci-tile \
-  signoff-early-tile signoff-early-top
+  signoff-early-tile signoff-early-top eco-source signoff-function-top-updates signoff-early-top-updates
 
 # Flat timing of the unit, with each tile by its routed netlist and extracted
 # wires, one session per mode and corner: setup at SS, hold at FF. It reads
@@ -135,20 +154,24 @@ FLAT_BUILD := build/flat_timing
 FLAT_MODES := func mbist shift
 FLAT_CORNERS := SS FF
 FLAT_THREADS ?= 4
-FLAT_SECTIONS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_BUILD)/$(mode)_$(corner)))
 FLAT_SDC ?= flow/constraints/mxu_top.sdc
+FLAT_TOP_NETLIST ?= build/mxu_top/final/mxu_top.v
 FLAT_TOP_SPEF ?= build/mxu_top/final/mxu_top.spef
+FLAT_TILE_NETLIST ?= build/mxu_tile/final/mxu_tile.v
 FLAT_TILE_SPEF ?= build/mxu_tile/final/mxu_tile.spef
 
-flat-timing: $(addsuffix .status,$(FLAT_SECTIONS))
-	@failed=0; rm -f $(FLAT_BUILD)/report.txt; \
-	for section in $(FLAT_SECTIONS); do \
+flat_sections = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(1)/$(mode)_$(corner)))
+
+# $(call flat_report,FOLDER) gathers the sections of FOLDER into its report
+define flat_report
+	@failed=0; rm -f $(1)/report.txt; \
+	for section in $(call flat_sections,$(1)); do \
 	  if [ ! -s $$section.txt ]; then \
-	    echo "== $$(basename $$section): no report section" >> $(FLAT_BUILD)/report.txt; failed=1; \
+	    echo "== $$(basename $$section): no report section" >> $(1)/report.txt; failed=1; \
 	  else \
-	    cat $$section.txt >> $(FLAT_BUILD)/report.txt; \
+	    cat $$section.txt >> $(1)/report.txt; \
 	  fi; \
-	  echo >> $(FLAT_BUILD)/report.txt; \
+	  echo >> $(1)/report.txt; \
 	  if [ "$$(cat $$section.status)" != 0 ]; then \
 	    grep -h '^FAIL' $$section.log || echo "FAIL $$(basename $$section): exit $$(cat $$section.status), see $$section.log"; \
 	    failed=1; \
@@ -157,13 +180,23 @@ flat-timing: $(addsuffix .status,$(FLAT_SECTIONS))
 	  fi; \
 	done; \
 	exit $$failed
+endef
+
+# $(call flat_section,FOLDER,TOP_NETLIST,TOP_SPEF) times the mode and corner
+# that the target's stem names
+define flat_section
+	mkdir -p $(@D)
+	rm -f $(1)/$*.txt
+	SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
+	FLAT_TOP_NETLIST=$(2) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	FLAT_TOP_SPEF=$(3) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_SDC=$(FLAT_SDC) \
+	FLAT_SECTION=$(1)/$*.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(STA) -exit -no_init -no_splash -threads $(FLAT_THREADS) scripts/flat_timing.tcl \
+	  > $(1)/$*.log 2>&1; echo $$? > $@
+endef
+
+flat-timing: $(addsuffix .status,$(call flat_sections,$(FLAT_BUILD)))
+	$(call flat_report,$(FLAT_BUILD))
 
 $(FLAT_BUILD)/%.status: FORCE
-	mkdir -p $(@D)
-	rm -f $(FLAT_BUILD)/$*.txt
-	SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
-	FLAT_TOP_NETLIST=build/mxu_top/final/mxu_top.v FLAT_TILE_NETLIST=build/mxu_tile/final/mxu_tile.v \
-	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_SDC=$(FLAT_SDC) \
-	FLAT_SECTION=$(FLAT_BUILD)/$*.txt PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(STA) -exit -no_init -no_splash -threads $(FLAT_THREADS) scripts/flat_timing.tcl \
-	  > $(FLAT_BUILD)/$*.log 2>&1; echo $$? > $@
+	$(call flat_section,$(FLAT_BUILD),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF))

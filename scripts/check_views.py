@@ -285,6 +285,12 @@ def check_sdc_text(report, level, mode, path):
                     + ", ".join("%s (%d)" % item for item in unknown.most_common(10))))
 
 
+def folder(args, level):
+    """The level's files, as FOLDER/LEVEL.* under the hand-off folder."""
+    name = args.top_folder if level == "mxu_top" else level
+    return os.path.join(args.handoff, name, level)
+
+
 def macro_libs(level, corner, args):
     if level == "mxu_top":
         return [args.sram_lib, os.path.join(args.handoff, "mxu_tile", "mxu_tile_%s.lib" % corner)]
@@ -405,7 +411,7 @@ def read_port_timing(report, what, command, env, log):
 
 def compare_corner(report, corner, model_lib, args):
     level = "mxu_top"
-    handoff = os.path.join(args.handoff, level, level)
+    handoff = folder(args, level)
     compare = os.path.join(args.work, "compare")
     os.makedirs(compare, exist_ok=True)
     port_sdc = os.path.join(compare, "%s_ports_%s.sdc" % (level, corner))
@@ -490,6 +496,8 @@ def main():
     parser.add_argument("--model", action="append", default=[], metavar="CORNER=LIB",
                         help="compare another timing model with the routed timing at CORNER")
     parser.add_argument("--only", action="append", choices=["gds", "lef", "liberty", "netlist", "chains", "timing"])
+    parser.add_argument("--levels", action="append", choices=list(LEVELS), help="levels to read back; both by default")
+    parser.add_argument("--top-folder", default="mxu_top", help="folder of the top's views under --handoff")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--openroad", default="openroad")
     parser.add_argument("--threads", type=int, default=4)
@@ -499,8 +507,9 @@ def main():
 
     os.makedirs(args.work, exist_ok=True)
     report = Report(os.path.join(args.work, "report.txt"))
-    for level in LEVELS:
-        handoff = os.path.join(args.handoff, level, level)
+    levels = args.levels or list(LEVELS)
+    for level in levels:
+        handoff = folder(args, level)
         try:
             design = read_def(handoff + ".def")
             if "die" not in design or "dbu" not in design:
@@ -524,11 +533,11 @@ def main():
             for mode in LEVELS[level]["modes"]:
                 check_netlist(report, level, mode, args, handoff)
 
-    if "chains" in steps:
-        check_chains(report, os.path.join(args.handoff, "mxu_top", "mxu_top_scan_chains.csv"), args.chain_record)
-    if "timing" in steps:
+    if "chains" in steps and "mxu_top" in levels:
+        check_chains(report, folder(args, "mxu_top") + "_scan_chains.csv", args.chain_record)
+    if "timing" in steps and "mxu_top" in levels:
         for corner in (models or CORNERS):
-            model = models.get(corner, os.path.join(args.handoff, "mxu_top", "mxu_top_%s.lib" % corner))
+            model = models.get(corner, folder(args, "mxu_top") + "_%s.lib" % corner)
             compare_corner(report, corner, model, args)
 
     report.say("%d checks failed" % report.failures if report.failures else "all checks passed")

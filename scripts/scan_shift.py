@@ -67,6 +67,7 @@ def main():
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--simulator", required=True,
                         help="simulator command, with {files} for the file list and {top} for the testbench")
+    parser.add_argument("--expect-chains", type=int, help="number of chains the file must hold")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -75,7 +76,14 @@ def main():
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
 
-    chains = sorted(json.load(open(args.chains))["chains"], key=lambda entry: entry["index"])
+    try:
+        chains = sorted(json.load(open(args.chains))["chains"], key=lambda entry: entry["index"])
+    except (OSError, ValueError, KeyError) as error:
+        print("SCAN SHIFT FAIL: cannot read the chains from %s: %s" % (args.chains, error))
+        return 1
+    if args.expect_chains is not None and len(chains) != args.expect_chains:
+        print("SCAN SHIFT FAIL: %s holds %d chains, not %d" % (args.chains, len(chains), args.expect_chains))
+        return 1
     lengths = [entry["length"] for entry in chains]
     parities = [entry["parity"] for entry in chains]
     if [entry["parity"] for entry in chains] != [length % 2 for length in lengths]:

@@ -117,3 +117,6 @@ doc/images/eco_region.png: $(ECO_FINAL)/mxu_top.def flow/eco/picture.tcl
 	TILE_LEF=$(TOP_TILE_LEF) SRAM_LEF=$(TOP_SRAM_LEF) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(OPENROAD) -exit flow/eco/picture.tcl > $(ECO_BUILD)/picture.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
+
+# Own checks of the ECO top
+include flow/eco/checks.mk

@@ -1,6 +1,6 @@
 # Hand-off views of both levels, included by the Makefile
 
-.PHONY: handoff check-handoff
+.PHONY: handoff check-handoff handoff-updates check-handoff-updates eco-changes
 
 STA ?= sta
 HANDOFF := build/handoff
@@ -45,42 +45,54 @@ $(HANDOFF_TILE)/mxu_tile_%.lib: $(TILE_VIEWS)/mxu_tile_%.lib
 	mkdir -p $(@D)
 	cp $< $@
 
-# Top LEF abstract
-$(HANDOFF_TOP)/mxu_top.lef: $(TOP_FINAL)/mxu_top.def flow/handoff/abstract.tcl
-	mkdir -p $(@D) $(HANDOFF_CHECKS)
-	HANDOFF_DB=$(TOP_FINAL)/mxu_top.odb HANDOFF_LEF=$@ \
-	  $(PNR_EXE) -exit -threads $(HANDOFF_THREADS) flow/handoff/abstract.tcl > $(HANDOFF_CHECKS)/abstract.log 2>&1 \
-	  || { tail -20 $(HANDOFF_CHECKS)/abstract.log; exit 1; }
+# Top views
+# $(call handoff_top,FOLDER,CHECKS,FINAL) writes the LEF, the timing views
+# and the constraints of each mode of the routed top in FINAL
+define handoff_top
+$(1)/mxu_top.lef: $(3)/mxu_top.def flow/handoff/abstract.tcl
+	mkdir -p $$(@D) $(2)
+	HANDOFF_DB=$(3)/mxu_top.odb HANDOFF_LEF=$$@ \
+	  $$(PNR_EXE) -exit -threads $$(HANDOFF_THREADS) flow/handoff/abstract.tcl > $(2)/abstract.log 2>&1 \
+	  || { tail -20 $(2)/abstract.log; exit 1; }
 
-# Top timing views
 # One corner a session, from the flow's constraints without their driving
 # cells, as for the tile. The session also writes those constraints out,
 # for the comparison with the routed timing.
-$(HANDOFF_CHECKS)/mxu_top_view.sdc: $(TOP_SDC)
-	mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
+$(2)/mxu_top_view.sdc: $$(TOP_SDC)
+	mkdir -p $$(@D)
+	grep -v set_driving_cell $$< > $$@
 
-$(HANDOFF_TOP)/mxu_top_%.lib $(HANDOFF_CHECKS)/mxu_top_view_%.sdc: $(TOP_FINAL)/mxu_top.def \
-  $(HANDOFF_CHECKS)/mxu_top_view.sdc $(TOP_TILE_VIEWS)/mxu_tile_%.lib flow/handoff/timing.tcl
-	mkdir -p $(HANDOFF_TOP)
-	HANDOFF_CORNER=$* HANDOFF_DB=$(TOP_FINAL)/mxu_top.odb HANDOFF_SPEF=$(TOP_FINAL)/mxu_top.spef \
-	HANDOFF_MACRO_LIBS="$(TOP_SRAM_LIB) $(TOP_TILE_VIEWS)/mxu_tile_$*.lib" \
-	HANDOFF_SDC=$(HANDOFF_CHECKS)/mxu_top_view.sdc HANDOFF_SDC_OUT=$(HANDOFF_CHECKS)/mxu_top_view_$*.sdc \
-	HANDOFF_LIB=$(HANDOFF_TOP)/mxu_top_$*.lib HANDOFF_LIB_NAME=mxu_top_$* PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR_EXE) -exit -threads $(HANDOFF_THREADS) flow/handoff/timing.tcl > $(HANDOFF_CHECKS)/mxu_top_$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_CHECKS)/mxu_top_$*.log; exit 1; }
+$(1)/mxu_top_%.lib $(2)/mxu_top_view_%.sdc: $(3)/mxu_top.def \
+  $(2)/mxu_top_view.sdc $$(TOP_TILE_VIEWS)/mxu_tile_%.lib flow/handoff/timing.tcl
+	mkdir -p $(1)
+	HANDOFF_CORNER=$$* HANDOFF_DB=$(3)/mxu_top.odb HANDOFF_SPEF=$(3)/mxu_top.spef \
+	HANDOFF_MACRO_LIBS="$$(TOP_SRAM_LIB) $$(TOP_TILE_VIEWS)/mxu_tile_$$*.lib" \
+	HANDOFF_SDC=$(2)/mxu_top_view.sdc HANDOFF_SDC_OUT=$(2)/mxu_top_view_$$*.sdc \
+	HANDOFF_LIB=$(1)/mxu_top_$$*.lib HANDOFF_LIB_NAME=mxu_top_$$* PLATFORM_DIR=$$(PLATFORM_DIR) \
+	  $$(PNR_EXE) -exit -threads $$(HANDOFF_THREADS) flow/handoff/timing.tcl > $(2)/mxu_top_$$*.log 2>&1 \
+	  || { tail -20 $(2)/mxu_top_$$*.log; exit 1; }
 
-# Constraints of each mode
-# Written by the timer at SS from the routed level, so that the port budgets
-# count from the reference pins of the built clock tree
-$(HANDOFF_TOP)/mxu_top_%.sdc: $(TOP_FINAL)/mxu_top.def $(TOP_SDC) $(TOP_TILE_VIEWS)/mxu_tile_slow.lib \
+# Constraints of each mode, written by the timer at SS from the routed
+# level, so that the port budgets count from the reference pins of the built
+# clock tree
+$(1)/mxu_top_%.sdc: $(3)/mxu_top.def $$(TOP_SDC) $$(TOP_TILE_VIEWS)/mxu_tile_slow.lib \
   flow/handoff/timing.tcl
-	mkdir -p $(@D) $(HANDOFF_CHECKS)
-	SIGNOFF_MODE=$* HANDOFF_CORNER=slow HANDOFF_DB=$(TOP_FINAL)/mxu_top.odb \
-	HANDOFF_SPEF=$(TOP_FINAL)/mxu_top.spef HANDOFF_MACRO_LIBS="$(TOP_SRAM_LIB) $(TOP_TILE_VIEWS)/mxu_tile_slow.lib" \
-	HANDOFF_SDC=$(TOP_SDC) HANDOFF_SDC_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PNR_EXE) -exit -threads $(HANDOFF_THREADS) flow/handoff/timing.tcl > $(HANDOFF_CHECKS)/mxu_top_$*_sdc.log 2>&1 \
-	  || { tail -20 $(HANDOFF_CHECKS)/mxu_top_$*_sdc.log; exit 1; }
+	mkdir -p $$(@D) $(2)
+	SIGNOFF_MODE=$$* HANDOFF_CORNER=slow HANDOFF_DB=$(3)/mxu_top.odb \
+	HANDOFF_SPEF=$(3)/mxu_top.spef HANDOFF_MACRO_LIBS="$$(TOP_SRAM_LIB) $$(TOP_TILE_VIEWS)/mxu_tile_slow.lib" \
+	HANDOFF_SDC=$$(TOP_SDC) HANDOFF_SDC_OUT=$$@ PLATFORM_DIR=$$(PLATFORM_DIR) \
+	  $$(PNR_EXE) -exit -threads $$(HANDOFF_THREADS) flow/handoff/timing.tcl > $(2)/mxu_top_$$*_sdc.log 2>&1 \
+	  || { tail -20 $(2)/mxu_top_$$*_sdc.log; exit 1; }
+
+# Scan chain table for the tester
+$(1)/mxu_top_scan_chains.csv: scripts/chain_table.py $(3)/mxu_top.def $$(TILE_FINAL)/mxu_tile.def
+	mkdir -p $$(@D)
+	$$(PYTHON) scripts/chain_table.py --top-def $(3)/mxu_top.def \
+	  --top-record $(3)/mxu_top_scan_chains.json \
+	  --tile-record $$(TILE_FINAL)/mxu_tile_scan_chains.json --csv $$@
+endef
+
+$(eval $(call handoff_top,$(HANDOFF_TOP),$(HANDOFF_CHECKS),$(TOP_FINAL)))
 
 $(HANDOFF_TILE)/mxu_tile_%.sdc: $(TILE_FINAL)/mxu_tile.def $(TILE_SDC) flow/handoff/timing.tcl
 	mkdir -p $(@D) $(HANDOFF_CHECKS)
@@ -89,13 +101,6 @@ $(HANDOFF_TILE)/mxu_tile_%.sdc: $(TILE_FINAL)/mxu_tile.def $(TILE_SDC) flow/hand
 	HANDOFF_SDC=$(TILE_SDC) HANDOFF_SDC_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_EXE) -exit -threads $(HANDOFF_THREADS) flow/handoff/timing.tcl > $(HANDOFF_CHECKS)/mxu_tile_$*_sdc.log 2>&1 \
 	  || { tail -20 $(HANDOFF_CHECKS)/mxu_tile_$*_sdc.log; exit 1; }
-
-# Scan chain table for the tester
-$(HANDOFF_TOP)/mxu_top_scan_chains.csv: scripts/chain_table.py $(TOP_FINAL)/mxu_top.def $(TILE_FINAL)/mxu_tile.def
-	mkdir -p $(@D)
-	$(PYTHON) scripts/chain_table.py --top-def $(TOP_FINAL)/mxu_top.def \
-	  --top-record $(TOP_FINAL)/mxu_top_scan_chains.json \
-	  --tile-record $(TILE_FINAL)/mxu_tile_scan_chains.json --csv $@
 
 # Read-back and comparison
 # Each view is read by the tool that consumes it, and the top's timing
@@ -116,11 +121,62 @@ $(HANDOFF_CHECKS)/passed: $(HANDOFF_FILES) $(HANDOFF_CORNERS:%=$(HANDOFF_CHECKS)
 	touch $@
 
 # Manifest of the checked views
-$(HANDOFF)/manifest.tsv: $(HANDOFF_CHECKS)/passed
-	cd $(HANDOFF) && { \
+# $(call manifest,FOLDER,FILES) lists each file with its size and SHA-256
+define manifest
+	cd $(1) && { \
 	  printf 'file\tbytes\tsha256\n'; \
-	  for file in $(HANDOFF_FILES:$(HANDOFF)/%=%); do \
+	  for file in $(2:$(1)/%=%); do \
 	    test -f $$file || exit 1; \
 	    printf '%s\t%s\t%s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); \
 	  done; } > manifest.tsv.new
 	mv $@.new $@
+endef
+
+$(HANDOFF)/manifest.tsv: $(HANDOFF_CHECKS)/passed
+	$(call manifest,$(HANDOFF),$(HANDOFF_FILES))
+
+# Release 1.1
+# The ECO top goes in a folder of its own, read back with the 1.0 tile's
+# views, which 1.1 leaves as they are
+HANDOFF_ECO := $(HANDOFF)/mxu_top_updates
+HANDOFF_ECO_CHECKS := build/handoff_checks_updates
+HANDOFF_ECO_FINAL := build/mxu_top_updates/final
+HANDOFF_ECO_FILES := $(addprefix $(HANDOFF_ECO)/mxu_top,.odb .def .gds .v .spef .lef \
+  $(HANDOFF_CORNERS:%=_%.lib) _func.sdc _mbist.sdc _shift.sdc _scan_chains.csv)
+
+handoff-updates: $(HANDOFF_ECO)/manifest.tsv doc/generated/eco_changes.rst
+
+$(addprefix $(HANDOFF_ECO)/mxu_top,.odb .def .gds .v .spef): $(HANDOFF_ECO_FINAL)/mxu_top.def
+	mkdir -p $(@D)
+	cp $(HANDOFF_ECO_FINAL)/$(@F) $@
+
+$(eval $(call handoff_top,$(HANDOFF_ECO),$(HANDOFF_ECO_CHECKS),$(HANDOFF_ECO_FINAL)))
+
+check-handoff-updates: $(HANDOFF_ECO_CHECKS)/passed
+
+$(HANDOFF_ECO_CHECKS)/passed: $(HANDOFF_ECO_FILES) $(HANDOFF_TILE)/mxu_tile.lef \
+  $(HANDOFF_CORNERS:%=$(HANDOFF_TILE)/mxu_tile_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF_ECO_CHECKS)/mxu_top_view_%.sdc) \
+  $(HANDOFF_CHECK_SCRIPTS)
+	rm -f $@
+	$(PYTHON) scripts/check_views.py --handoff $(HANDOFF) --top-folder $(notdir $(HANDOFF_ECO)) --levels mxu_top \
+	  --work $(HANDOFF_ECO_CHECKS) --views $(HANDOFF_ECO_CHECKS) \
+	  --platform $(PLATFORM_DIR) --sram-lib $(TOP_SRAM_LIB) --sram-lef $(TOP_SRAM_LEF) \
+	  --chain-record $(HANDOFF_ECO_FINAL)/mxu_top_scan_chains.json --driver $(HANDOFF_DRIVER) \
+	  --optimism $(HANDOFF_OPTIMISM) --pessimism $(HANDOFF_PESSIMISM) \
+	  --sta $(STA) --openroad $(OPENROAD) --threads $(HANDOFF_THREADS)
+	touch $@
+
+$(HANDOFF_ECO)/manifest.tsv: $(HANDOFF_ECO_CHECKS)/passed
+	$(call manifest,$(HANDOFF_ECO),$(HANDOFF_ECO_FILES))
+
+# Changes from the 1.0 top, for the integration notes
+eco-changes: doc/generated/eco_changes.rst
+
+doc/generated/eco_changes.rst: scripts/eco_changes.py $(HANDOFF_TOP)/mxu_top.def $(HANDOFF_ECO)/mxu_top.def \
+  $(HANDOFF_TOP)/mxu_top_slow.lib $(HANDOFF_ECO)/mxu_top_slow.lib
+	mkdir -p $(@D) $(HANDOFF_ECO_CHECKS)
+	$(PYTHON) scripts/eco_changes.py \
+	  --before-def $(HANDOFF_TOP)/mxu_top.def --after-def $(HANDOFF_ECO)/mxu_top.def \
+	  --before-chains $(TOP_FINAL)/mxu_top_scan_chains.json --after-chains $(HANDOFF_ECO_FINAL)/mxu_top_scan_chains.json \
+	  --before-lib $(HANDOFF_TOP)/mxu_top_slow.lib --after-lib $(HANDOFF_ECO)/mxu_top_slow.lib \
+	  --rst $@ --details $(HANDOFF_ECO_CHECKS)/changes
