@@ -114,8 +114,13 @@ doc-tables:
 	  --rst $(DOC_TABLES_1_0)/ir.rst --tile-map $(DOC_TABLES_1_0)/ir_tile.png --top-map $(DOC_TABLES_1_0)/ir_top.png \
 	  --supply $(DOC_TABLES_1_0)/supply.rst --bumps signoff/mxu_top.bumps.toml
 
+# Formal checks of the mutants that survived the release 1.0 mutant runs
+.PHONY: survivors
+survivors:
+	$(MAKE) --no-print-directory -f tests/survivors/survivors.mk survivors
+
 # The project's own checks of what sign-off does not judge
-own-checks: unit-bist doc-tables reset-cone-top bench-four-state check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top \
+own-checks: survivors unit-bist doc-tables reset-cone-top bench-four-state check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top \
   scan-shift-tile scan-shift-top clock-report-top vt-share flat-timing
 
 # Release 1.1: both levels as signed off for 1.0, then the ECO top, and the

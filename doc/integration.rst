@@ -9,7 +9,7 @@ ports at the south edge of its central spine and its supplies through bumps
 over the whole block.
 
 The measured figures below come from the release run of release 1.0
-(runs/release.rst), unless a section names another run.
+(Release 1.0 run record), unless a section names another run.
 
 Outline and pins
 ----------------
@@ -309,5 +309,5 @@ Both levels are signed off and the sign-off pending list is empty. The
 figures through the SRAM macros, the SRAMs' power and their empty layout
 are estimates as listed above. Crosstalk is not analysed: neither the kit's
 timing views nor sign-off model it, and the router's crosstalk cures are
-off at the top (tools/README.rst). The unit has no boundary-scan register
+off at the top (the Tools page in tools/). The unit has no boundary-scan register
 and no pads.

@@ -211,12 +211,21 @@ the three above (numbered 94, 99 and 3 in that draw) and two new ones.
 
      FAIL at  2380.575 ns, clk edge 1904: operation 634 beat 0 lane 0 is 38800000, expected 38c00000
 
+The seven survivors of the release runs were settled later, each by a
+bench test or a formal check, in the Mutant survivors of release 1.0
+record. That work found three of the explanations below wrong: the top's
+number 3 needs a pair sum below 2^14 and not a leading one below bit 36; the
+tile's number 8 inverts the clock of the write gate of accumulator 3, not
+of an aligner bank; and the tile's number 4 is reachable, since E4M3
+products of 143/64 and -144/64 cancel to one unit. The paragraphs below are
+kept as they were written for release 1.0.
+
 The leading-zero bit in ``u_tile_7`` needs a pair sum whose leading one lies
 below bit 36 of that adder. By our reasoning, two products of one pair
 cancel only a few bits in any format, so no operands were found for it; no
 search over operands was run. It stays listed with the two unobservable
 BIST and TAP mutants. The release run's mutant
-figures are in runs/release.rst.
+figures are in the release record.
 
 The tile's own whole run draws from the tile's RTL alone, and four mutants
 survive there, in the release candidate and the release alike (26 of 30
@@ -237,25 +246,3 @@ caught, bar 85%; 20 of 20 in control logic):
 * number 22, the pair's exponent taken from the FP8 path in BF16 mode
   (column 1). A BF16 product needs no rounding in the pair, so by our
   reasoning both exponents agree. This was not proved.
-
-Own checks seen to fail
------------------------
-
-``make bench-four-state`` failed on a scratch copy of the drain with
-``drain_beat`` forced unknown::
-
-   FAIL at    94.325 ns, clk edge 75: unknown control output: op_ready 0 drain_valid 0 drain_beat x
-
-The placed-design check failed on a copy of the placed tile with two cells on
-one site::
-
-   FAIL placement: DPL-0033
-   FAIL grid VDD: PSM-0069
-
-The fault test failed when run without a fault (``+test=bist_fault``
-alone), with ``BENCH FAIL: 1 errors in test bist_fault``, and the macro
-model stopped the run on an incomplete option::
-
-   FATAL: macros/fakeregfile_64x64.sv:50: +sram_fault=2:58: expected macro:word:bit[:value]
-
-Each of the other new checks failed on its mutant in the mutant run above.

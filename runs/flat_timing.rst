@@ -19,7 +19,7 @@ table), so the same SPEF files serve both corners.
 Results
 -------
 
-The figures come from the release run (runs/release.rst), which ran ``make
+The figures come from the release run (Release 1.0 run record), which ran ``make
 flat-timing`` at commit 4a2ed20 on the routed top of run top-r16 with eight
 copies of the routed tile of run tile-r3, both rebuilt from a clean
 checkout (run flat-2). Each session took about 2 minutes at 4 threads, from

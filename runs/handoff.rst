@@ -287,7 +287,7 @@ Not checked
 Release run
 -----------
 
-The release run (runs/release.rst) ran ``make handoff`` in a clean clone at
+The release run (Release 1.0 run record) ran ``make handoff`` in a clean clone at
 commit 4a2ed20 on the routed layouts of runs tile-r3 and top-r16, with the
 Makefile's 8 threads, in 3 min 53 s. All 76 read-back and comparison items
 passed. Since the run above, a level's netlist may leave unannotated only as

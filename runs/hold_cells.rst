@@ -8,7 +8,7 @@ whenever the flop in front of it changes. These runs find the causes and
 fix them at the source. The "before" layouts are the committed flow at
 c2982b1 rebuilt on this machine (the layouts of runs tile-r2 and top-r7);
 the "after" layouts are runs tile-r3 and top-r16, which the release run
-rebuilt unchanged from a clean checkout (runs/release.rst). Cell counts
+rebuilt unchanged from a clean checkout (Release 1.0 run record). Cell counts
 leave out fill, tap, end-cap and decap cells and the macros.
 
 ``make hold-cells-tile`` and ``make hold-cells-top`` classify every hold
@@ -173,7 +173,7 @@ The routed tile fell from 14,044 to 12,915 cells. In sign-off's timing the
 tile went from +53.0 to +48.0 ps of setup at SS and from +12.6 to +7.2 ps
 of hold at FF, and the top from +243.7 to +252.9 ps and from +13.3 to
 +6.1 ps, in every mode (top-r16). The release run gives flat timing of the
-final layouts (runs/flat_timing.rst).
+final layouts (Flat timing record).
 
 Not done: the tile's input registers keep 167 hold buffers, because its
 minimum input delay of zero stands for the top's nearest spine register;

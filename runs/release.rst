@@ -117,7 +117,7 @@ Hand-off
 
 ``make handoff`` built the views of both levels in build/handoff/, read
 each back and compared the top's Liberty models with its routed timing at
-every port and corner (runs/handoff.rst). All 76 read-back and
+every port and corner (Hand-off record). All 76 read-back and
 comparison items passed, and the manifest was written.
 
 Not run

@@ -102,7 +102,7 @@ RTL and in sign-off's gate-level runs, not here.
 Release run
 -----------
 
-In the release run (runs/release.rst) ``make signoff`` ran the target on the
+In the release run (Release 1.0 run record) ``make signoff`` ran the target on the
 routed netlists of runs top-r16 and tile-r3, with the TAP's reset now
 released on ``tck``. The tester's five ``tck`` cycles at ``tms`` = 1 after
 ``trst_n`` cover that release, and both runs passed as before::

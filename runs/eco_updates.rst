@@ -1,0 +1,230 @@
+Release 1.1 ECO: update counter
+===============================
+
+Release 1.1 adds UPDATES at register address 0x04 and the release's minor
+number in ID (interface description, section Register port). We added it as
+an ECO on the routed 1.0 top (run top-r17), and the tile is the 1.0 tile. The
+specification, section Release 1.1, gives the method. This record gives the
+runs that built it and the figures that the ECO's own sign-off
+configuration judges.
+
+The change
+----------
+
+``make eco-source`` applies ``eco/updates.patch`` to a copy of the sources.
+The patch adds ``rtl/mxu_updates.sv`` (the counter and its read stage), an
+instance of it in ``rtl/mxu_top.sv`` between the register read multiplexer
+and the register port, and the testbench and model changes. Synthesis of the
+module alone with the 1.0 settings (``make synth-updates``) gave::
+
+   Note: [FLOW-040] 188 cells, 33 of them registers, area 22.8; the clock of 1250 ps is met with 4 ps to spare
+
+and of the whole patched top (``make synth-top-updates``), which sign-off
+takes as the reference for equivalence, 6,109 cells against 1.0's 5,909.
+Both name the new registers ``u_updates.count_q[*]`` and
+``u_updates.clear_q``.
+
+Cells added and where
+---------------------
+
+``make final-top-updates`` runs ``flow/eco/updates.tcl`` on the routed 1.0
+database and then the stock flow's final stage. The script finds every
+object by name or by tracing nets. Its log (``build/mxu_top_updates/reports``)
+reads::
+
+   ECO: region 62.936 4.050 94.960 14.310 um
+   ECO: reset from _03614_, driver 41.715 um from the region
+   ECO: leaf clknet_leaf_38_clk, 26 flops, 7.3 um from the region
+   ECO: leaf clknet_leaf_36_clk, 22 flops, 13.5 um from the region
+   ECO: leaf clknet_leaf_43_clk, 29 flops, 14.5 um from the region
+   ECO: leaf clknet_leaf_40_clk, 30 flops, 15.5 um from the region
+   ECO: 1536 routed nets of the 1.0 top reach the region
+   ECO: 957 fillers removed in the region
+   ECO: 197 cells added, 33 of them flops
+   ECO: 90 nets of the 1.0 top changed, 1536 reach the region, 1626 at most to be redrawn
+   ECO: 262 cells added after repair
+
+.. list-table:: Cells added
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - The module's synthesis (33 flops as scan flops of the same drive)
+     - 188
+   * - Inverters on inputs that 1.0 flops give only as QN (strobe, access,
+       direction, six address bits)
+     - 9
+   * - Scan buffers after the new flops
+     - 33
+   * - Repair of the new paths (buffers and sizes)
+     - 32
+   * - Total, as sign-off counts ``cells_added``
+     - 262
+
+The region is the bounding box of the read-data register ``hold_q`` widened
+by 1 um, on whole rows. Only its fill (957 fill and decap cells) made way,
+and 710 fill cells went back after routing. The picture shows the new cells
+highlighted beside the register block, with the SRAM 0 corner at the top
+left.
+
+.. figure:: ../doc/images/eco_region.png
+   :width: 600
+   :alt: The ECO region with the new cells
+
+The new flops' clocks come from the four ungated leaves nearest the region,
+whose root is the ``clk`` port through buffers alone: 10 flops each on
+``clknet_leaf_43_clk``, ``clknet_leaf_38_clk`` and ``clknet_leaf_40_clk``
+and 3 on ``clknet_leaf_36_clk``. The reset comes from the net of the main
+synchronizer's late bypass cell, which has no buffer tree.
+
+Chains before and after
+-----------------------
+
+Each new flop went to the head of one chain's top segment, between the
+scan-in buffer and the segment's first flop, on the 33 shortest chains whose
+first flop is on ``clk``. Chains 0, 1, 2, 20, 21 and 22 start on ``reg_clk``
+flops and were left alone, and chain 36 was the one 431-flop chain not
+needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0
+     - 1.1
+   * - Unit chain lengths (chains)
+     - 430 (23), 431 (15), 432 (2)
+     - 430 (1), 431 (26), 432 (13)
+   * - Top segment lengths (chains)
+     - 55 (37), 56 (3)
+     - 55 (4), 56 (36)
+   * - Links that change clock without a lockup latch
+     - 0
+     - 0
+
+The first flops of some chains lie up to 200 um up the spine. In the first
+sign-off of the ECO the new flops' QN drove those wires alone, and eight SI
+pins broke the slew limit::
+
+   fail slew/func/SS: 8 pins over; worst u_spine_copy_1.read_low_q$_SDFF_PP0_/SI 0.3734 ns (at most 0.32)
+
+A BUFx6f after each new flop, the size of the scan ports' own buffers, cured
+it, and the electrical check then passed 19 of 19.
+
+Routing changed
+---------------
+
+The script removes the wires of the 90 changed 1.0 nets (the 32 cut read
+nets, the nine source nets, the reset net, the four clock leaves, the
+scan-enable nets and the 33 chain input nets), routes them and the new nets
+globally in an incremental session and then in detail. Detailed routing of
+the change took under 3 seconds with 0 violations. Sign-off counts the nets
+whose wiring differs from 1.0, which includes neighbours that the router
+moved aside.
+
+Timing before and after
+-----------------------
+
+Sign-off figures, 1.0 from the routed 1.0 top (``--only slack``) and 1.1
+from the ECO top, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS 1.0
+     - Setup SS 1.1
+     - Setup FF 1.0
+     - Setup FF 1.1
+     - Hold SS 1.0
+     - Hold SS 1.1
+     - Hold FF 1.0
+     - Hold FF 1.1
+   * - func
+     - 252.9
+     - 251.2
+     - 377.1
+     - 377.1
+     - 20.6
+     - 11.7
+     - 6.1
+     - 6.0
+   * - mbist
+     - 252.9
+     - 251.2
+     - 377.1
+     - 377.1
+     - 20.6
+     - 11.7
+     - 6.1
+     - 6.0
+   * - shift
+     - 405.4
+     - 400.6
+     - 485.9
+     - 484.0
+     - 20.6
+     - 11.7
+     - 6.1
+     - 6.0
+
+The counter's increment was the one path that missed before repair, by
+60 ps at the estimate of global routing, from the strobe 95 um away at the
+issue stage. Repair sized up the upper count flops and met it with 265 ps to
+spare. The scan-in links to the new flops missed hold by up to 13 ps before
+repair, because the flops sit next to their scan-in buffers, and repair
+delayed them.
+
+Frozen figures
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Bound
+     - Derivation of the bound
+   * - cells_moved
+     - 0
+     - 0
+     - no 1.0 cell moves
+   * - cells_resized
+     - 0
+     - 0
+     - no 1.0 cell changes size
+   * - cells_removed
+     - 0
+     - 0
+     - sign-off does not count fill, and nothing else goes
+   * - cells_added
+     - 262
+     - 295
+     - 188 module cells, 9 inverters and 33 scan buffers, with one repair
+       cell for each of the 33 new flops and 32 cut read nets
+   * - nets_rerouted
+     - 436
+     - 1,626
+     - the 90 nets that the ECO changes and the 1,536 routed nets that
+       reach the region
+
+What failed on the way
+----------------------
+
+* The router's repair moved seven 1.0 cells by up to 0.2 um to make room for
+  its buffers, although every 1.0 cell was held as dont_touch. The script's
+  own check stopped the run::
+
+     Error: updates.tcl, 605 ECO: 7 1.0 cells moved or resized, 0 removed beyond the fillers
+
+  The 1.0 cells are now locked during repair, and the router is told not to
+  move cells (``tools/eco_repair.tcl``).
+* Refill stopped with ``DPL-0050 No fillers found for SLVTN`` when only the
+  LVT fill cells were given, because repair had placed SLVT cells. Both
+  flavours are given now, as in the 1.0 flow.
+* Sign-off's crossing check failed on ``u_updates.count_q`` in the list of
+  qualified destinations, which no crossing reaches, because the write's
+  decode is registered in ``clear_q`` first. It was taken out of the list.
+* A first configuration named the removed fill cells under ``[frozen]``
+  except. Sign-off does not count fill as placed cells, and failed the list
+  as matching nothing.
