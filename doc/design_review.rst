@@ -187,3 +187,74 @@ A second review, of the revised plan, found four more cases.
        all (specification, Clocks and resets).
      - ``+test=reset_reg``, including the echo synchronizer case at a slow
        ``clk``
+
+Release 1.1
+-----------
+
+The plan for release 1.1, the update counter as an ECO on the routed 1.0
+top, was reviewed in the same way before the ECO was written. Each row names
+the test or run that covers the finding and that fails without its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO could not be built from cells picked out of a resynthesis. ID
+       bit 4 is a constant folded into the 1.0 read logic and address 0x04
+       reads 0 through it, so all 32 read-data bits change function, and
+       adding only the counter fails equivalence at the 32 inputs of the
+       read register.
+     - high
+     - The counter and a read stage after the read multiplexer form one
+       module, synthesized alone, and the ECO inserts it by cutting the
+       read register's 32 input nets (specification, Release 1.1).
+     - sign-off's equivalence of the ECO netlist to the patched synthesis,
+       and its RTL check against the patched RTL. A copy of the ECO that
+       left the D pins on their old nets failed equivalence at the 32
+       ``hold_q`` registers (ECO record).
+   * - E2
+     - A counter clocked from the nearest leaf could read 0 while that leaf
+       is behind a clock gate, and about 33 more loads on one ungated leaf
+       shift the clock of its 1.0 flops.
+     - high
+     - The counter's flops take the four nearest ungated ``clk`` leaves, at
+       most ten a leaf, and sign-off times the 1.0 flops on them again.
+     - ``make clock-source-updates`` (failed on a copy with one counter flop
+       behind a queue entry's clock gate, and on one with all flops on one
+       leaf), sign-off's gate-level runs of ``+test=workload`` on the routed
+       ECO netlist, which read UPDATES at the end, and sign-off's timing
+   * - E3
+     - A registered strobe moves the clear. With an update in cycle t-1 and
+       the clear reaching the counter in cycle t, the delayed strobe meets
+       the clear, and UPDATES reads 1 where the specified order gives 0.
+     - medium
+     - The order is defined at issue, and the clear passes through the same
+       register stage as the strobe (specification, Register port).
+     - ``+test=reserved+updates_clear``, which sweeps the write against
+       updates cycle by cycle and checks each result against the model
+   * - E4
+     - A counter flop stitched among the register port's ``reg_clk`` flops
+       adds clock changes without a lockup latch, and the shift then fails.
+     - high
+     - Each new flop goes to the head of a chain whose first flop is on
+       ``clk``, so no link changes clock.
+     - ``make check-scan-top-updates`` and ``make scan-shift-top-updates`` on
+       the routed ECO top. A copy that put a new flop at the head of chain
+       22, which starts on ``reg_clk``, failed the scan check with "changes
+       clock ... without a latch" on three chains (ECO record).
+   * - E5
+     - The routed 1.0 top has no free sites, so the new cells could not be
+       placed without moving 1.0 cells.
+     - medium
+     - The ECO removes the fill in a box beside the register block and fills
+       it again after routing.
+     - sign-off's frozen check (no 1.0 cell moved) and the ECO's own check
+       that every new cell lands in the box. A copy that kept the fill
+       stopped in legalization with 100 cells unplaced (DPL-0036, ECO
+       record).

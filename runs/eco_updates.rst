@@ -228,3 +228,29 @@ What failed on the way
 * A first configuration named the removed fill cells under ``[frozen]``
   except. Sign-off does not count fill as placed cells, and failed the list
   as matching nothing.
+
+Runs without the review's fixes
+-------------------------------
+
+Three scratch copies of the ECO script each left out one fix of the design
+review's findings (Design review, section Release 1.1), and each run failed
+as the finding predicts.
+
+* Without the fill removal (E5), legalization found no site for the new
+  cells::
+
+     [ERROR DPL-0036] Detailed placement failed.
+
+  after 100 ``DPL-0035`` lines naming new cells.
+* With the read stage built but the register's D pins left on their old
+  nets, so that only the counter is added (E1), sign-off's equivalence
+  failed::
+
+     FAIL  equiv        5 of 6 items passed, 23 s
+        fail registers: 32 of 2313 registers' next states differ from the synthesised netlist: u_register_port.hold_q[0], ...
+
+* With chains that start on ``reg_clk`` allowed (E4), chain 22 took a new
+  flop at its head, and the scan check failed::
+
+     FAIL chain 22 changes clock at u_register_port.read_data_q\[9\]$_DFFE_PP_ without a latch
+     SCAN FAIL: 5 checks failed, 40 unit chains of 431 to 432 flops
