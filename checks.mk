@@ -147,7 +147,8 @@ ci-tile: place-tile check-placed-tile check-floorplan-tile
 
 # Continuous integration
 ci: test-model bench-four-state signoff-function-top signoff-function-tile ci-tile \
-  signoff-early-tile signoff-early-top eco-source signoff-function-top-updates signoff-early-top-updates
+  signoff-early-tile signoff-early-top eco-source signoff-function-top-updates signoff-early-top-updates \
+  bench-wrap-updates
 
 # Flat timing of the unit, with each tile by its routed netlist and extracted
 # wires, one session per mode and corner: setup at SS, hold at FF. It reads

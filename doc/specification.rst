@@ -217,6 +217,9 @@ From issue the latencies are fixed.
 An operation accepted on the link issues no earlier than 2 cycles after it is
 accepted, so a read in an idle unit returns beat 0 exactly 9 cycles after its
 acceptance. Latency from the link varies with the queue and the issue rules.
+A reserved operation is dropped, and counted in ERROR, in the cycle after it
+is accepted, which is one cycle before an operation accepted at that edge
+into an idle unit would issue.
 
 Pipeline
 ~~~~~~~~

@@ -2,7 +2,7 @@
 
 .PHONY: own-checks-updates bench-four-state-updates unit-bist-updates reset-cone-top-updates \
   check-floorplan-top-updates check-scan-top-updates scan-shift-top-updates clock-report-top-updates \
-  clock-source-updates vt-share-updates flat-timing-updates doc-tables-updates \
+  clock-source-updates vt-share-updates flat-timing-updates doc-tables-updates bench-wrap-updates \
   signoff-top-updates signoff-function-top-updates signoff-early-top-updates
 
 ECO_FINAL ?= $(ECO_BUILD)/final
@@ -84,7 +84,7 @@ doc-tables-updates:
 	  --rst doc/generated/ir.rst --tile-map doc/images/ir_tile.png --top-map doc/images/ir_top.png \
 	  --supply doc/generated/supply.rst --bumps signoff/mxu_top.bumps.toml
 
-own-checks-updates: bench-four-state-updates unit-bist-updates reset-cone-top-updates check-floorplan-top-updates \
+own-checks-updates: bench-four-state-updates bench-wrap-updates unit-bist-updates reset-cone-top-updates check-floorplan-top-updates \
   check-scan-top-updates scan-shift-top-updates clock-report-top-updates clock-source-updates vt-share-updates \
   flat-timing-updates doc-tables-updates
 
@@ -100,3 +100,15 @@ signoff-function-top-updates: eco-source
 signoff-early-top-updates: views-tile synth-top-updates
 	$(SIGNOFF) run signoff/mxu_top_updates.toml -j $(CI_THREADS) --early $(ECO_NETLIST) \
 	  --out $(ECO_SIGNOFF).early
+
+# Wrap-around of UPDATES, in a short run that forces the counter close to
+# 0xFFFFFFFF. The force names the RTL's counter, so this run stays out of the
+# bench that sign-off also runs on netlists.
+bench-wrap-updates: $(ECO_BUILD)/design.json
+	mkdir -p $(ECO_CHECKS)/bench
+	sources="$$($(PYTHON) -c "import json; d = json.load(open('$(ECO_BUILD)/design.json')); \
+	  print(' '.join(d['files'] + d['bench']['files']))") $(ECO_SRC)/macros/fakeregfile_64x64.sv \
+	  $$(ls $(ECO_SRC)/tb/cells/*.sv)"; \
+	$(call simulate,$$sources -I$(ECO_SRC)/tb -DUPDATES_PRESET,mxu_tb,+test=updates_wrap +period_ns=1.25) \
+	  > $(ECO_CHECKS)/bench/wrap.log 2>&1 || { tail -5 $(ECO_CHECKS)/bench/wrap.log; exit 1; }
+	tail -1 $(ECO_CHECKS)/bench/wrap.log | grep "BENCH PASS"
