@@ -8,8 +8,12 @@ M8 and M9 carry only its power grid. The chip connects the unit's signal
 ports at the south edge of its central spine and its supplies through bumps
 over the whole block.
 
-The measured figures below come from the release run of release 1.0
-(Release 1.0 run record), unless a section names another run.
+Release 1.1 adds the UPDATES register and the release number in ID
+(interface description, section Register port). It is an ECO on the 1.0
+top, so the tile, the outline, the pins and every placed 1.0 cell are those
+of release 1.0, and the section Changes in release 1.1 lists what differs.
+The measured figures below come from the release run of release 1.1
+(Release 1.1 run record), unless a section names another run.
 
 Outline and pins
 ----------------
@@ -281,6 +285,21 @@ routed databases. The table gives what each view was checked against.
 
 The Verilog model of the queue macro is the project's own, written from the
 macro's LEF and Liberty views, because the kit's model has the wrong ports.
+
+Changes in release 1.1
+----------------------
+
+The ECO added 188 cells of the update counter, nine input inverters, 33
+scan buffers and the repair cells of the new paths in a box of the spine
+beside the register block, and refilled the box. No 1.0 cell moved, changed
+size or went, and the pins and outline are unchanged. 33 chains grew by one
+flop at the head of their top segment. ``make handoff-updates`` writes the
+1.1 views beside the 1.0 ones and compares the two tops. The comparison
+below is generated from them: cells, nets whose wiring changed, chain
+lengths, and the timing of every port arc in the SS Liberty view of each
+release.
+
+.. include:: generated/eco_changes.rst
 
 Estimates
 ---------

@@ -34,3 +34,21 @@ mxu_top,setup_slack_ns,0.252914
 mxu_top,synth_cells,5909
 mxu_top,timed_endpoints,17453
 mxu_top,wire_length_um,179938
+mxu_top_updates,bench_bf16_updates_per_cycle,1
+mxu_top_updates,bench_fp8_updates_per_cycle,1
+mxu_top_updates,bench_int8_updates_per_cycle,1
+mxu_top_updates,bench_workload_end_ns,5503.1
+mxu_top_updates,bench_workload_start_ns,371.9
+mxu_top_updates,cell_area_um2,1351.16
+mxu_top_updates,core_area_um2,37552
+mxu_top_updates,die_area_um2,37552
+mxu_top_updates,excepted_endpoints,1526
+mxu_top_updates,exceptions,18
+mxu_top_updates,hold_slack_ns,0.005996
+mxu_top_updates,max_delays_ns,6.25
+mxu_top_updates,period_ns,1.25
+mxu_top_updates,power_mw,75.3147
+mxu_top_updates,setup_slack_ns,0.251241
+mxu_top_updates,synth_cells,6098
+mxu_top_updates,timed_endpoints,17651
+mxu_top_updates,wire_length_um,184673

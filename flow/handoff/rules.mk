@@ -180,3 +180,6 @@ doc/generated/eco_changes.rst: scripts/eco_changes.py $(HANDOFF_TOP)/mxu_top.def
 	  --before-chains $(TOP_FINAL)/mxu_top_scan_chains.json --after-chains $(HANDOFF_ECO_FINAL)/mxu_top_scan_chains.json \
 	  --before-lib $(HANDOFF_TOP)/mxu_top_slow.lib --after-lib $(HANDOFF_ECO)/mxu_top_slow.lib \
 	  --rst $@ --details $(HANDOFF_ECO_CHECKS)/changes
+
+# make handoff writes the 1.1 views too
+handoff: handoff-updates
