@@ -9,7 +9,7 @@ random operands every cycle at 800 MHz. Sign-off's power analysis runs it on
 the final netlist with extracted parasitics at the typical corner (0.7 V,
 25 C). The simulation has no cell delays, so glitch power is left out.
 
-The figures on this page come from the release run of release 1.0. Each
+The figures on this page come from the release run of release 1.1. Each
 generated table names the layout it was taken from.
 
 Drop requirement

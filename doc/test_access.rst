@@ -25,7 +25,10 @@ adds do not invert.
 
 The tables below are generated from the routed top's DEF and the chain
 records of both levels, so they describe the build they were generated from
-(the release run of release 1.0). The same rows go to the tester as a
+(the release run of release 1.1). Release 1.1 put one flop of the update
+counter at the head of the top segment of 33 chains, so those chains are one
+flop longer than in 1.0 and invert the other way. The buffer after each new
+flop does not invert. The same rows go to the tester as a
 CSV file, which also carries each port's layer and position and each
 latch's clock and placement.
 

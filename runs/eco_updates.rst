@@ -126,7 +126,9 @@ Timing before and after
 -----------------------
 
 Sign-off figures, 1.0 from the routed 1.0 top (``--only slack``) and 1.1
-from the ECO top, in ps.
+from the ECO top (run eco-3), in ps. Flat timing of the ECO top with eight
+tiles (run flat-3) gave +38.6 ps setup at SS and +6.2 ps hold at FF in every
+mode, against +38.6 and +6.3 ps for 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +230,67 @@ What failed on the way
 * A first configuration named the removed fill cells under ``[frozen]``
   except. Sign-off does not count fill as placed cells, and failed the list
   as matching nothing.
+
+Bench of release 1.1
+--------------------
+
+The patch's bench checks every read of UPDATES against a count model that
+takes each UPDATE and SET at its issue edge: exactly in an idle unit, and
+between the counts at its request and its acknowledge while updates issue.
+The runs stay at twelve, with the new tests joined to existing ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it adds
+   * - ``+test=regport+updates``
+     - a known stream of UPDATE, SET, READ_ROW, READ_COL and every reserved
+       code in each format, read against the model after each format, with
+       ID; writes elsewhere that leave the count alone; reads while updates
+       issue every cycle; a BIST run, not counted; clears with any data
+   * - ``+test=reserved+updates_clear``
+     - the clear against an update in the same cycle (reads 1) and one cycle
+       before (reads 0), 16 single-update trials and 4 clears inside a
+       back-to-back stream, each exact against the model. The write's clock
+       cycle is found from the test's own ERROR sweep, since a reserved
+       operation is dropped one cycle before an operation accepted at the
+       same edge issues, and the run fails unless both cases occur.
+   * - ``+test=workload``, ``+test=fp8``, ``+test=bf16``
+     - UPDATES cleared before the stream and read at its end, which must equal
+       the stream; the rate figures must stay at 0.999 or more (all 1.000)
+   * - ``+test=reset_main+updates_reset_main`` and the ``reg_rst_n`` and
+       ``trst_n`` runs
+     - each reset alone in mid-traffic, and an access in the first cycle
+       after it ends: 0 after ``rst_n``, the unchanged count after the others
+   * - ``+test=random +seed=1``
+     - UPDATES reads and clears mixed into the random register traffic
+   * - ``make bench-wrap-updates``
+     - wrap-around, in the RTL only: the counter is forced to values such as
+       0xFFFFFFF0 and 0x7FFFFFF8, and 20 updates must give the wrapped sum.
+       The force names the RTL's register, so the run is kept out of the
+       bench that sign-off also runs on netlists.
+
+Each new check failed on a broken copy of the patched RTL, for example::
+
+   UPDATES reads 00000001 with the update issued 5 edges after the request and the clear 6, the model gives 00000000
+   ID: register 00 reads 4d580104, expected 4d580114
+   UPDATES reads 00000000 in the first access after reg_rst_n, expected 00000324
+   UPDATES reads ffffffff after 20 updates from fffffff0
+
+for a clear that is not registered, ID bit 4 not set, a counter that
+``reg_rst_n`` clears, and one that saturates. The model's self-test gained
+20 register cases, and failed with the clear rule broken.
+
+Sign-off's mutant draw from the patched RTL (run eco-3) caught 29 of 30 over
+all modules and 18 of 20 in control logic. Its one mutant in
+``mxu_updates`` was caught, and the three survivors are the 1.0 top's
+numbers 3, 94 and 99 (Mutant survivors of release 1.0). A second draw with
+``--seed 2`` met both bars (26 of 30 and 15 of 20), and its one mutant in
+``mxu_updates`` was caught too. Its survivors all lie in 1.0 logic (queue,
+link, BIST and leading-zero count) and were not analysed. Coverage of the
+patched RTL is 99.0% of lines and 94.1% of branches, with ``mxu_updates``
+covered in full.
 
 Runs without the review's fixes
 -------------------------------

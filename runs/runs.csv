@@ -51,3 +51,7 @@ top-r16,sign-off timing,252.9,0,6.1,0,not run,1316.0,7776,one round of hold repa
 tile-r4,whole sign-off,48.0,0,7.2,0,0,1887.2,12915,release run at 4a2ed20 from a clean checkout; rebuilds tile-r3 unchanged; SIGNOFF PASS with the record
 top-r17,whole sign-off,252.9,0,6.1,0,0,1316.0,7776,release run at 4a2ed20 from a clean checkout; rebuilds top-r16 unchanged; SIGNOFF PASS with the record; own checks and hand-off pass
 flat-2,flat timing,38.6,0,6.3,not run,not run,not applicable,not applicable,release run on top-r17 with eight tile-r4 tiles; every mode; setup at SS and hold at FF
+eco-1,ECO whole sign-off,251.1,0,5.9,0,0,1346.9,8004,first ECO on top-r17; bench of 1.0 fails on the new ID; 8 SI pins over the slew limit behind the new flops; crossing list named count_q; frozen listed fill
+eco-2,ECO timing and layout checks,251.2,0,6.0,0,not run,1351.2,8038,scan buffer after each new flop; electrical 19 of 19; frozen and crossings pass
+eco-3,ECO whole sign-off,251.2,0,6.0,0,0,1351.2,8038,release 1.1 bench in the patch; SIGNOFF PASS mxu_top_updates with --record
+flat-3,flat timing,38.6,0,6.2,not run,not run,not applicable,not applicable,eco-2 top with eight tile-r4 tiles; every mode; setup at SS and hold at FF
