@@ -307,9 +307,14 @@ def draw_map(level, path):
 # Table
 
 def short_hash(level, suffix):
+    # A configuration with a frozen start lists that DEF among its inputs too,
+    # so the caller names the analysed one where there can be two
+    wanted = level.get("layout")
     for path, digest in level["inputs"].items():
-        if path.endswith(suffix):
+        if path.endswith(suffix) and (wanted is None or path == wanted):
             return path, digest[:12]
+    if wanted is not None:
+        raise InputError("%s/report.json does not list %s among its inputs" % (level["folder"], wanted))
     return None, None
 
 
@@ -464,6 +469,7 @@ def main():
     parser.add_argument("--rst", required=True)
     parser.add_argument("--tile-map", required=True)
     parser.add_argument("--top-map", required=True)
+    parser.add_argument("--top-layout", help="the top's analysed DEF, where its run lists a second one")
     parser.add_argument("--supply", help="supply table of the top, with --bumps")
     parser.add_argument("--bumps", help="the top's bump feed points (TOML with power.sources)")
     parser.add_argument("--bump-pitch", type=float, default=50.0)
@@ -475,6 +481,7 @@ def main():
 
     try:
         levels = [read_level("mxu_tile", args.tile), read_level("mxu_top", args.top)]
+        levels[1]["layout"] = args.top_layout
         if abs(levels[0]["supply_v"] - levels[1]["supply_v"]) > 1e-6:
             raise InputError("the levels were analysed at %.3f and %.3f V"
                              % (levels[0]["supply_v"], levels[1]["supply_v"]))

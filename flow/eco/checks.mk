@@ -82,7 +82,7 @@ doc-tables-updates:
 	  --rst doc/generated/chains.rst
 	$(PYTHON) scripts/ir_table.py --tile build/signoff/mxu_tile --top $(ECO_SIGNOFF) \
 	  --rst doc/generated/ir.rst --tile-map doc/images/ir_tile.png --top-map doc/images/ir_top.png \
-	  --supply doc/generated/supply.rst --bumps signoff/mxu_top.bumps.toml
+	  --top-layout $(ECO_FINAL)/mxu_top.def --supply doc/generated/supply.rst --bumps signoff/mxu_top.bumps.toml
 
 own-checks-updates: bench-four-state-updates bench-wrap-updates unit-bist-updates reset-cone-top-updates check-floorplan-top-updates \
   check-scan-top-updates scan-shift-top-updates clock-report-top-updates clock-source-updates vt-share-updates \
