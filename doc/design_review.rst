@@ -217,7 +217,7 @@ the test or run that covers the finding and that fails without its fix.
      - sign-off's equivalence of the ECO netlist to the patched synthesis,
        and its RTL check against the patched RTL. A copy of the ECO that
        left the D pins on their old nets failed equivalence at the 32
-       ``hold_q`` registers (ECO record).
+       ``hold_q`` registers (Release 1.1 ECO record).
    * - E2
      - A counter clocked from the nearest leaf could read 0 while that leaf
        is behind a clock gate, and about 33 more loads on one ungated leaf
@@ -247,7 +247,7 @@ the test or run that covers the finding and that fails without its fix.
      - ``make check-scan-top-updates`` and ``make scan-shift-top-updates`` on
        the routed ECO top. A copy that put a new flop at the head of chain
        22, which starts on ``reg_clk``, failed the scan check with "changes
-       clock ... without a latch" on three chains (ECO record).
+       clock ... without a latch" on three chains (Release 1.1 ECO record).
    * - E5
      - The routed 1.0 top has no free sites, so the new cells could not be
        placed without moving 1.0 cells.
@@ -256,5 +256,5 @@ the test or run that covers the finding and that fails without its fix.
        it again after routing.
      - sign-off's frozen check (no 1.0 cell moved) and the ECO's own check
        that every new cell lands in the box. A copy that kept the fill
-       stopped in legalization with 100 cells unplaced (DPL-0036, ECO
-       record).
+       stopped in legalization with 100 cells unplaced (DPL-0036, Release 1.1
+       ECO record).

@@ -235,8 +235,9 @@ with its expected status are given in Test access.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into one folder, from the
-routed databases. The table gives what each view was checked against.
+``make handoff`` writes the views of the tile and of both tops into one
+folder, from the routed databases, and reads each back. The 1.1 top's views
+are made and checked as the 1.0 top's, from the ECO's database. The table gives what each view was checked against.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +325,9 @@ as estimates wherever they appear.
 Limits of this release
 ----------------------
 
-Both levels are signed off and the sign-off pending list is empty. The
+The tile, the 1.0 top and the 1.1 top are signed off, and the sign-off
+pending list is empty. The chip takes the 1.1 top, whose views stand in
+build/handoff/mxu_top_updates beside the 1.0 ones. The
 figures through the SRAM macros, the SRAMs' power and their empty layout
 are estimates as listed above. Crosstalk is not analysed: neither the kit's
 timing views nor sign-off model it, and the router's crosstalk cures are

@@ -1,5 +1,5 @@
-Release 1.1 ECO: update counter
-===============================
+Release 1.1 ECO record
+======================
 
 Release 1.1 adds UPDATES at register address 0x04 and the release's minor
 number in ID (interface description, section Register port). We added it as
@@ -118,9 +118,11 @@ The script removes the wires of the 90 changed 1.0 nets (the 32 cut read
 nets, the nine source nets, the reset net, the four clock leaves, the
 scan-enable nets and the 33 chain input nets), routes them and the new nets
 globally in an incremental session and then in detail. Detailed routing of
-the change took under 3 seconds with 0 violations. Sign-off counts the nets
-whose wiring differs from 1.0, which includes neighbours that the router
-moved aside.
+the change took under 3 seconds with 0 violations. The hand-off's
+comparison of the two tops (integration notes, section Changes in release
+1.1) finds 262 new nets, 90 1.0 nets reconnected and 84 1.0 nets with the
+same pins whose wires the router moved aside. Sign-off's ``nets_rerouted``
+(436) is their sum.
 
 Timing before and after
 -----------------------
@@ -208,7 +210,9 @@ Frozen figures
      - 436
      - 1,626
      - the 90 nets that the ECO changes and the 1,536 routed nets that
-       reach the region
+       reach the region. Sign-off's figure also counts the new nets (262),
+       which this derivation left out, so the bound is tighter than it
+       meant to be, and the run met it.
 
 What failed on the way
 ----------------------

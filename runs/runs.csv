@@ -55,3 +55,7 @@ eco-1,ECO whole sign-off,251.1,0,5.9,0,0,1346.9,8004,first ECO on top-r17; bench
 eco-2,ECO timing and layout checks,251.2,0,6.0,0,not run,1351.2,8038,scan buffer after each new flop; electrical 19 of 19; frozen and crossings pass
 eco-3,ECO whole sign-off,251.2,0,6.0,0,0,1351.2,8038,release 1.1 bench in the patch; SIGNOFF PASS mxu_top_updates with --record
 flat-3,flat timing,38.6,0,6.2,not run,not run,not applicable,not applicable,eco-2 top with eight tile-r4 tiles; every mode; setup at SS and hold at FF
+tile-r5,whole sign-off,48.0,0,7.2,0,0,1887.2,12915,release 1.1 run at 381713d from a clean checkout; rebuilds tile-r3 unchanged; SIGNOFF PASS comparing the record
+top-r18,whole sign-off,252.9,0,6.1,0,0,1316.0,7776,release 1.1 run at 381713d; the 1.0 top rebuilt unchanged (top-r16); SIGNOFF PASS comparing the record
+eco-4,whole sign-off,251.2,0,6.0,0,0,1351.2,8038,release 1.1 run at 381713d; ECO rebuilt unchanged (eco-3); SIGNOFF PASS comparing the record; own checks and hand-off pass
+flat-4,flat timing,38.6,0,6.2,not run,not run,not applicable,not applicable,release 1.1 run on eco-4 with eight tile-r5 tiles; every mode
