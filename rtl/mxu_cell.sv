@@ -4,9 +4,20 @@
 // its four 32-bit accumulators. Each accumulator is written on its own gated
 // clock at the end of A2. The accumulator read for an update and for the
 // tile's read-out share one multiplexer in the M2 cycle, and the update's
-// operand is unpacked before the M2 register, off the accumulate loop.
+// operand is unpacked before the M2 register, off the accumulate loop. Every
+// stage register is split by class (integer or float) behind clock gates that
+// open only for an update of that class, one stage ahead.
 module mxu_cell (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        multiply_integer_enable,
+  input  logic        multiply_float_enable,
+  input  logic        pair_integer_enable,
+  input  logic        pair_float_enable,
+  input  logic        align_integer_enable,
+  input  logic        align_float_enable,
+  input  logic        round_integer_enable,
+  input  logic        round_float_enable,
   input  logic [3:0]  accumulator_clock,
   input  logic [1:0]  format,
   input  logic [15:0] row_element,
@@ -20,6 +31,72 @@ module mxu_cell (
 );
 
   import mxu_pkg::*;
+
+  // Stage clocks
+  logic multiply_integer_clock;
+  logic multiply_float_clock;
+  logic pair_integer_clock;
+  logic pair_float_clock;
+  logic align_integer_clock;
+  logic align_float_clock;
+  logic round_integer_clock;
+  logic round_float_clock;
+
+  mxu_clock_gate multiply_integer_gate (
+    .clk(clk),
+    .enable(multiply_integer_enable),
+    .test_enable(scan_en),
+    .gated_clk(multiply_integer_clock)
+  );
+
+  mxu_clock_gate multiply_float_gate (
+    .clk(clk),
+    .enable(multiply_float_enable),
+    .test_enable(scan_en),
+    .gated_clk(multiply_float_clock)
+  );
+
+  mxu_clock_gate pair_integer_gate (
+    .clk(clk),
+    .enable(pair_integer_enable),
+    .test_enable(scan_en),
+    .gated_clk(pair_integer_clock)
+  );
+
+  mxu_clock_gate pair_float_gate (
+    .clk(clk),
+    .enable(pair_float_enable),
+    .test_enable(scan_en),
+    .gated_clk(pair_float_clock)
+  );
+
+  mxu_clock_gate align_integer_gate (
+    .clk(clk),
+    .enable(align_integer_enable),
+    .test_enable(scan_en),
+    .gated_clk(align_integer_clock)
+  );
+
+  mxu_clock_gate align_float_gate (
+    .clk(clk),
+    .enable(align_float_enable),
+    .test_enable(scan_en),
+    .gated_clk(align_float_clock)
+  );
+
+  mxu_clock_gate round_integer_gate (
+    .clk(clk),
+    .enable(round_integer_enable),
+    .test_enable(scan_en),
+    .gated_clk(round_integer_clock)
+  );
+
+  mxu_clock_gate round_float_gate (
+    .clk(clk),
+    .enable(round_float_enable),
+    .test_enable(scan_en),
+    .gated_clk(round_float_clock)
+  );
 
   // M1
   logic [17:0] integer_product0;
@@ -35,7 +112,8 @@ module mxu_cell (
   logic        product_zero;
 
   mxu_cell_multiply multiply (
-    .clk(clk),
+    .integer_clock(multiply_integer_clock),
+    .float_clock(multiply_float_clock),
     .format(format),
     .row_element(row_element),
     .column_element(column_element),
@@ -62,7 +140,8 @@ module mxu_cell (
   logic        term_zero;
 
   mxu_cell_pair pair (
-    .clk(clk),
+    .integer_clock(pair_integer_clock),
+    .float_clock(pair_float_clock),
     .format(pair_format),
     .integer_product0(integer_product0),
     .integer_product1(integer_product1),
@@ -87,28 +166,31 @@ module mxu_cell (
   // Accumulator read and unpack
   logic [31:0] accumulator [4];
   logic [7:0]  read_exponent;
-  logic        read_float;
   logic        read_zero;
 
   assign read_value = accumulator[read_index];
   assign read_exponent = read_value[30:23];
-  assign read_float = pair_format != FMT_INT8;
   assign read_zero = read_exponent == 8'd0;
 
+  logic [31:0] operand_integer;
   logic [31:0] operand_bits;
   logic        operand_zero;
   logic        operand_infinite;
   logic        operand_nan;
 
   // SET starts from -0, or from 0 for INT8
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pair_integer_clock) begin
+    operand_integer <= pair_set ? '0 : read_value;
+  end
+
+  always_ff @(posedge pair_float_clock) begin
     if (pair_set) begin
-      operand_bits <= {read_float, 31'b0};
+      operand_bits <= {1'b1, 31'b0};
       operand_zero <= 1'b1;
       operand_infinite <= 1'b0;
       operand_nan <= 1'b0;
     end else begin
-      operand_bits <= read_float && read_zero ? {read_value[31], 31'b0} : read_value;
+      operand_bits <= read_zero ? {read_value[31], 31'b0} : read_value;
       operand_zero <= read_zero;
       operand_infinite <= read_exponent == 8'hFF && read_value[22:0] == '0;
       operand_nan <= read_exponent == 8'hFF && read_value[22:0] != '0;
@@ -116,6 +198,7 @@ module mxu_cell (
   end
 
   // A1
+  logic [31:0] forward_integer;
   logic [31:0] forward_bits;
   logic        forward_zero;
   logic        forward_infinite;
@@ -130,8 +213,11 @@ module mxu_cell (
   logic        zero_sign;
 
   mxu_cell_align align (
-    .clk(clk),
+    .integer_clock(align_integer_clock),
+    .float_clock(align_float_clock),
     .forward_select(forward_select),
+    .forward_integer(forward_integer),
+    .accumulator_integer(operand_integer),
     .forward_bits(forward_bits),
     .forward_zero(forward_zero),
     .forward_infinite(forward_infinite),
@@ -161,7 +247,8 @@ module mxu_cell (
   logic [31:0] result;
 
   mxu_cell_round round (
-    .clk(clk),
+    .integer_clock(round_integer_clock),
+    .float_clock(round_float_clock),
     .integer_kind(result_integer),
     .integer_sum(integer_sum),
     .sum(aligned_sum),
@@ -172,6 +259,7 @@ module mxu_cell (
     .infinite_sign(infinite_sign),
     .zero_sign(zero_sign),
     .result(result),
+    .forward_integer(forward_integer),
     .forward_bits(forward_bits),
     .forward_zero(forward_zero),
     .forward_infinite(forward_infinite),

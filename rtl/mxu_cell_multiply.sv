@@ -4,9 +4,11 @@
 // sign-extended, and float significands enter unsigned and left-aligned, so a
 // nonzero float product has its leading one at bit 15 or 14. Float products are
 // normalized here, and the FP8 pair is ordered by magnitude, with the shift that
-// aligns the smaller product to the larger.
+// aligns the smaller product to the larger. The integer and float halves of
+// the M1 register are clocked only for updates of their own class.
 module mxu_cell_multiply (
-  input  logic        clk,
+  input  logic        integer_clock,
+  input  logic        float_clock,
   input  logic [1:0]  format,
   input  logic [15:0] row_element,
   input  logic [15:0] column_element,
@@ -145,9 +147,12 @@ module mxu_cell_multiply (
   end
 
   // M1 register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge integer_clock) begin
     integer_product0 <= product[0];
     integer_product1 <= product[1];
+  end
+
+  always_ff @(posedge float_clock) begin
     if (is_bf16) begin
       larger <= normalized[0];
       smaller <= '0;

@@ -3,9 +3,11 @@
 // Forms the term that the accumulate loop adds. For FP8 the two products are
 // added in a 28-bit window (carry, 24 result bits, guard, round, sticky) and
 // rounded once to a 24-bit significand, ties to even. A BF16 product passes
-// exactly, and the INT8 products are summed in two's complement.
+// exactly, and the INT8 products are summed in two's complement. Each half of
+// the M2 register is clocked only for updates of its own class.
 module mxu_cell_pair (
-  input  logic        clk,
+  input  logic        integer_clock,
+  input  logic        float_clock,
   input  logic [1:0]  format,
   input  logic [17:0] integer_product0,
   input  logic [17:0] integer_product1,
@@ -72,8 +74,11 @@ module mxu_cell_pair (
   assign pair_zero = sum == '0 && !term_nan && !term_infinite;
 
   // M2 register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge integer_clock) begin
     integer_term <= integer_product0 + integer_product1;
+  end
+
+  always_ff @(posedge float_clock) begin
     nan <= term_nan;
     infinite <= term_infinite;
     if (format == FMT_BF16) begin

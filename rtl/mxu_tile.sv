@@ -5,7 +5,8 @@
 // A read samples the accumulators in the M2 cycle and loads the slice register
 // at T+2, which holds zero in every cycle without a read. An update issued
 // exactly two cycles after one of the same accumulator takes A2's forwarded
-// result in place of the accumulator it read.
+// result in place of the accumulator it read. Stage registers are clocked only
+// for updates of their class, and the slice register only to load and clear.
 module mxu_tile (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -31,6 +32,8 @@ module mxu_tile (
 
   // Input register
   logic                  input_update;
+  logic                  input_integer_update;
+  logic                  input_float_update;
   logic                  input_read;
   logic                  input_set;
   logic [1:0]            input_format;
@@ -44,9 +47,13 @@ module mxu_tile (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_update <= 1'b0;
+      input_integer_update <= 1'b0;
+      input_float_update <= 1'b0;
       input_read <= 1'b0;
     end else begin
       input_update <= in_valid;
+      input_integer_update <= in_valid && in_fmt == FMT_INT8;
+      input_float_update <= in_valid && in_fmt != FMT_INT8;
       input_read <= in_read;
     end
   end
@@ -58,12 +65,40 @@ module mxu_tile (
     input_read_column <= in_read_col;
     input_column_select <= in_col_sel;
     input_lane <= in_lane;
+  end
+
+  // Operands load only with an update
+  logic                  row_clock;
+  logic [COLS-1:0]       column_clock;
+
+  mxu_clock_gate row_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .gated_clk(row_clock)
+  );
+
+  always_ff @(posedge row_clock) begin
     input_row <= in_row;
-    input_column <= in_col;
+  end
+
+  for (genvar j = 0; j < COLS; j++) begin : column_gate
+    mxu_clock_gate gate (
+      .clk(clk),
+      .enable(in_valid),
+      .test_enable(scan_en),
+      .gated_clk(column_clock[j])
+    );
+
+    always_ff @(posedge column_clock[j]) begin
+      input_column[16*j +: 16] <= in_col[16*j +: 16];
+    end
   end
 
   // M1 control
   logic       multiply_update;
+  logic       multiply_integer_update;
+  logic       multiply_float_update;
   logic       multiply_read;
   logic       multiply_set;
   logic [1:0] multiply_format;
@@ -75,9 +110,13 @@ module mxu_tile (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       multiply_update <= 1'b0;
+      multiply_integer_update <= 1'b0;
+      multiply_float_update <= 1'b0;
       multiply_read <= 1'b0;
     end else begin
       multiply_update <= input_update;
+      multiply_integer_update <= input_integer_update;
+      multiply_float_update <= input_float_update;
       multiply_read <= input_read;
     end
   end
@@ -93,6 +132,8 @@ module mxu_tile (
 
   // M2 control
   logic       pair_update;
+  logic       pair_integer_update;
+  logic       pair_float_update;
   logic       pair_forward;
   logic [1:0] pair_accumulator;
   logic       pair_integer;
@@ -102,8 +143,12 @@ module mxu_tile (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pair_update <= 1'b0;
+      pair_integer_update <= 1'b0;
+      pair_float_update <= 1'b0;
     end else begin
       pair_update <= multiply_update;
+      pair_integer_update <= multiply_integer_update;
+      pair_float_update <= multiply_float_update;
     end
   end
 
@@ -115,12 +160,18 @@ module mxu_tile (
 
   // A1 control
   logic align_integer;
+  logic align_integer_update;
+  logic align_float_update;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       align_update <= 1'b0;
+      align_integer_update <= 1'b0;
+      align_float_update <= 1'b0;
     end else begin
       align_update <= pair_update;
+      align_integer_update <= pair_integer_update;
+      align_float_update <= pair_float_update;
     end
   end
 
@@ -150,6 +201,15 @@ module mxu_tile (
   for (genvar j = 0; j < COLS; j++) begin : column
     mxu_cell grid_cell (
       .clk(clk),
+      .scan_en(scan_en),
+      .multiply_integer_enable(input_integer_update),
+      .multiply_float_enable(input_float_update),
+      .pair_integer_enable(multiply_integer_update),
+      .pair_float_enable(multiply_float_update),
+      .align_integer_enable(pair_integer_update),
+      .align_float_enable(pair_float_update),
+      .round_integer_enable(align_integer_update),
+      .round_float_enable(align_float_update),
       .accumulator_clock(accumulator_clock),
       .format(input_format),
       .row_element(input_row),
@@ -190,11 +250,30 @@ module mxu_tile (
   end
 
   // Slice register
+  // The gate opens for a read and for the clear after it, and also during
+  // reset, so that the slice is zero after reset from any start state and a
+  // read cut short by the reset cannot leave it loaded.
+  logic       slice_enable;
+  logic [3:0] slice_clock;
+
   always_ff @(posedge clk) begin
-    if (multiply_read) begin
-      out_slice <= multiply_read_column ? column_slice : row_slice;
-    end else begin
-      out_slice <= '0;
+    slice_enable <= !rst_n || input_read || multiply_read;
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : slice_gate
+    mxu_clock_gate gate (
+      .clk(clk),
+      .enable(slice_enable),
+      .test_enable(scan_en),
+      .gated_clk(slice_clock[lane])
+    );
+
+    always_ff @(posedge slice_clock[lane]) begin
+      if (multiply_read) begin
+        out_slice[32*lane +: 32] <= multiply_read_column ? column_slice[32*lane +: 32] : row_slice[32*lane +: 32];
+      end else begin
+        out_slice[32*lane +: 32] <= '0;
+      end
     end
   end
 
