@@ -4,9 +4,9 @@
 // its four 32-bit accumulators. Each accumulator is written on its own gated
 // clock at the end of A2. The accumulator read for an update and for the
 // tile's read-out share one multiplexer in the M2 cycle, and the update's
-// operand is unpacked before the M2 register, off the accumulate loop. Every
-// stage register is split by class (integer or float) behind clock gates that
-// open only for an update of that class, one stage ahead.
+// operand is unpacked before the M2 register, off the accumulate loop. The
+// M1, M2 and A1 registers are split by class (integer or float), each half
+// behind a clock gate that opens only for an update of its class.
 module mxu_cell (
   input  logic        clk,
   input  logic        scan_en,
@@ -16,8 +16,6 @@ module mxu_cell (
   input  logic        pair_float_enable,
   input  logic        align_integer_enable,
   input  logic        align_float_enable,
-  input  logic        round_integer_enable,
-  input  logic        round_float_enable,
   input  logic [3:0]  accumulator_clock,
   input  logic [1:0]  format,
   input  logic [15:0] row_element,
@@ -39,8 +37,6 @@ module mxu_cell (
   logic pair_float_clock;
   logic align_integer_clock;
   logic align_float_clock;
-  logic round_integer_clock;
-  logic round_float_clock;
 
   mxu_clock_gate multiply_integer_gate (
     .clk(clk),
@@ -82,20 +78,6 @@ module mxu_cell (
     .enable(align_float_enable),
     .test_enable(scan_en),
     .gated_clk(align_float_clock)
-  );
-
-  mxu_clock_gate round_integer_gate (
-    .clk(clk),
-    .enable(round_integer_enable),
-    .test_enable(scan_en),
-    .gated_clk(round_integer_clock)
-  );
-
-  mxu_clock_gate round_float_gate (
-    .clk(clk),
-    .enable(round_float_enable),
-    .test_enable(scan_en),
-    .gated_clk(round_float_clock)
   );
 
   // M1
@@ -166,31 +148,34 @@ module mxu_cell (
   // Accumulator read and unpack
   logic [31:0] accumulator [4];
   logic [7:0]  read_exponent;
+  logic        read_float;
   logic        read_zero;
 
   assign read_value = accumulator[read_index];
   assign read_exponent = read_value[30:23];
+  assign read_float = pair_format != FMT_INT8;
   assign read_zero = read_exponent == 8'd0;
 
-  logic [31:0] operand_integer;
   logic [31:0] operand_bits;
   logic        operand_zero;
   logic        operand_infinite;
   logic        operand_nan;
 
   // SET starts from -0, or from 0 for INT8
-  always_ff @(posedge pair_integer_clock) begin
-    operand_integer <= pair_set ? '0 : read_value;
+  always_ff @(posedge clk) begin
+    if (pair_set) begin
+      operand_bits <= {read_float, 31'b0};
+    end else begin
+      operand_bits <= read_float && read_zero ? {read_value[31], 31'b0} : read_value;
+    end
   end
 
   always_ff @(posedge pair_float_clock) begin
     if (pair_set) begin
-      operand_bits <= {1'b1, 31'b0};
       operand_zero <= 1'b1;
       operand_infinite <= 1'b0;
       operand_nan <= 1'b0;
     end else begin
-      operand_bits <= read_zero ? {read_value[31], 31'b0} : read_value;
       operand_zero <= read_zero;
       operand_infinite <= read_exponent == 8'hFF && read_value[22:0] == '0;
       operand_nan <= read_exponent == 8'hFF && read_value[22:0] != '0;
@@ -198,7 +183,6 @@ module mxu_cell (
   end
 
   // A1
-  logic [31:0] forward_integer;
   logic [31:0] forward_bits;
   logic        forward_zero;
   logic        forward_infinite;
@@ -216,8 +200,6 @@ module mxu_cell (
     .integer_clock(align_integer_clock),
     .float_clock(align_float_clock),
     .forward_select(forward_select),
-    .forward_integer(forward_integer),
-    .accumulator_integer(operand_integer),
     .forward_bits(forward_bits),
     .forward_zero(forward_zero),
     .forward_infinite(forward_infinite),
@@ -247,8 +229,7 @@ module mxu_cell (
   logic [31:0] result;
 
   mxu_cell_round round (
-    .integer_clock(round_integer_clock),
-    .float_clock(round_float_clock),
+    .clk(clk),
     .integer_kind(result_integer),
     .integer_sum(integer_sum),
     .sum(aligned_sum),
@@ -259,7 +240,6 @@ module mxu_cell (
     .infinite_sign(infinite_sign),
     .zero_sign(zero_sign),
     .result(result),
-    .forward_integer(forward_integer),
     .forward_bits(forward_bits),
     .forward_zero(forward_zero),
     .forward_infinite(forward_infinite),

@@ -5,14 +5,11 @@
 // cycles after the previous one, from the forward register of A2. The operands
 // are ordered by magnitude, so the 28-bit window sum (carry, 24 bits, guard,
 // round, sticky) is never negative and A2 only normalizes and rounds it. The
-// integer and float paths have operand registers of their own, so the path of
-// the class not in use sees held inputs and stays still.
+// integer and float halves of the A1 register have clocks of their own.
 module mxu_cell_align (
   input  logic        integer_clock,
   input  logic        float_clock,
   input  logic        forward_select,
-  input  logic [31:0] forward_integer,
-  input  logic [31:0] accumulator_integer,
   input  logic [31:0] forward_bits,
   input  logic        forward_zero,
   input  logic        forward_infinite,
@@ -96,14 +93,9 @@ module mxu_cell_align (
   assign special_nan = operand_nan || term_nan || (operand_infinite && term_infinite && operand_sign != term_sign);
   assign special_infinite = !special_nan && (operand_infinite || term_infinite);
 
-  // Integer operand
-  logic [31:0] integer_operand;
-
-  assign integer_operand = forward_select ? forward_integer : accumulator_integer;
-
   // A1 register
   always_ff @(posedge integer_clock) begin
-    integer_sum <= integer_operand + {{14{integer_term[17]}}, integer_term};
+    integer_sum <= operand_bits + {{14{integer_term[17]}}, integer_term};
   end
 
   always_ff @(posedge float_clock) begin

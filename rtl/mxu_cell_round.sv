@@ -4,10 +4,8 @@
 // nearest even, applies the FP32 range and special values, and packs the
 // result for the accumulator write. The same word, with its class flags, is
 // registered for forwarding, so A1 never decodes an exponent on the loop.
-// Integer and float results are forwarded from registers of their own.
 module mxu_cell_round (
-  input  logic        integer_clock,
-  input  logic        float_clock,
+  input  logic        clk,
   input  logic        integer_kind,
   input  logic [31:0] integer_sum,
   input  logic [27:0] sum,
@@ -18,7 +16,6 @@ module mxu_cell_round (
   input  logic        infinite_sign,
   input  logic        zero_sign,
   output logic [31:0] result,
-  output logic [31:0] forward_integer,
   output logic [31:0] forward_bits,
   output logic        forward_zero,
   output logic        forward_infinite,
@@ -88,13 +85,9 @@ module mxu_cell_round (
 
   assign result = integer_kind ? integer_sum : float_result;
 
-  // Forward registers
-  always_ff @(posedge integer_clock) begin
-    forward_integer <= integer_sum;
-  end
-
-  always_ff @(posedge float_clock) begin
-    forward_bits <= float_result;
+  // Forward register
+  always_ff @(posedge clk) begin
+    forward_bits <= result;
     forward_zero <= float_zero;
     forward_infinite <= float_infinite;
     forward_nan <= nan;

@@ -5,8 +5,9 @@
 // A read samples the accumulators in the M2 cycle and loads the slice register
 // at T+2, which holds zero in every cycle without a read. An update issued
 // exactly two cycles after one of the same accumulator takes A2's forwarded
-// result in place of the accumulator it read. Stage registers are clocked only
-// for updates of their class, and the slice register only to load and clear.
+// result in place of the accumulator it read. The M1, M2 and A1 registers are
+// clocked only for updates of their class, and the slice register only to
+// load and clear.
 module mxu_tile (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -65,34 +66,8 @@ module mxu_tile (
     input_read_column <= in_read_col;
     input_column_select <= in_col_sel;
     input_lane <= in_lane;
-  end
-
-  // Operands load only with an update
-  logic                  row_clock;
-  logic [COLS-1:0]       column_clock;
-
-  mxu_clock_gate row_gate (
-    .clk(clk),
-    .enable(in_valid),
-    .test_enable(scan_en),
-    .gated_clk(row_clock)
-  );
-
-  always_ff @(posedge row_clock) begin
     input_row <= in_row;
-  end
-
-  for (genvar j = 0; j < COLS; j++) begin : column_gate
-    mxu_clock_gate gate (
-      .clk(clk),
-      .enable(in_valid),
-      .test_enable(scan_en),
-      .gated_clk(column_clock[j])
-    );
-
-    always_ff @(posedge column_clock[j]) begin
-      input_column[16*j +: 16] <= in_col[16*j +: 16];
-    end
+    input_column <= in_col;
   end
 
   // M1 control
@@ -160,18 +135,12 @@ module mxu_tile (
 
   // A1 control
   logic align_integer;
-  logic align_integer_update;
-  logic align_float_update;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       align_update <= 1'b0;
-      align_integer_update <= 1'b0;
-      align_float_update <= 1'b0;
     end else begin
       align_update <= pair_update;
-      align_integer_update <= pair_integer_update;
-      align_float_update <= pair_float_update;
     end
   end
 
@@ -208,8 +177,6 @@ module mxu_tile (
       .pair_float_enable(multiply_float_update),
       .align_integer_enable(pair_integer_update),
       .align_float_enable(pair_float_update),
-      .round_integer_enable(align_integer_update),
-      .round_float_enable(align_float_update),
       .accumulator_clock(accumulator_clock),
       .format(input_format),
       .row_element(input_row),
@@ -253,27 +220,25 @@ module mxu_tile (
   // The gate opens for a read and for the clear after it, and also during
   // reset, so that the slice is zero after reset from any start state and a
   // read cut short by the reset cannot leave it loaded.
-  logic       slice_enable;
-  logic [3:0] slice_clock;
+  logic slice_enable;
+  logic slice_clock;
 
   always_ff @(posedge clk) begin
     slice_enable <= !rst_n || input_read || multiply_read;
   end
 
-  for (genvar lane = 0; lane < 4; lane++) begin : slice_gate
-    mxu_clock_gate gate (
-      .clk(clk),
-      .enable(slice_enable),
-      .test_enable(scan_en),
-      .gated_clk(slice_clock[lane])
-    );
+  mxu_clock_gate slice_gate (
+    .clk(clk),
+    .enable(slice_enable),
+    .test_enable(scan_en),
+    .gated_clk(slice_clock)
+  );
 
-    always_ff @(posedge slice_clock[lane]) begin
-      if (multiply_read) begin
-        out_slice[32*lane +: 32] <= multiply_read_column ? column_slice[32*lane +: 32] : row_slice[32*lane +: 32];
-      end else begin
-        out_slice[32*lane +: 32] <= '0;
-      end
+  always_ff @(posedge slice_clock) begin
+    if (multiply_read) begin
+      out_slice <= multiply_read_column ? column_slice : row_slice;
+    end else begin
+      out_slice <= '0;
     end
   end
 
