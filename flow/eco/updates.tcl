@@ -73,8 +73,9 @@ proc repeater_input {inst} {
 }
 
 # Port at the root of a net through buffers and inverters, or "" where a
-# clock gate or any other cell stands in the way
-proc root_port {net} {
+# clock gate or any other cell stands in the way. With through_gates set, a
+# clock gate passes its clock input on, as it does in shift mode.
+proc root_port {net {through_gates 0}} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
@@ -86,6 +87,9 @@ proc root_port {net} {
       return ""
     }
     set input [repeater_input [$driver getInst]]
+    if {$input eq "NULL" && $through_gates && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set input [[$driver getInst] findITerm CLK]
+    }
     if {$input eq "NULL"} {
       return ""
     }
@@ -232,7 +236,8 @@ foreach leaf $leaves {
 # Each chain's input net runs from its scan-in port, through the port's
 # buffer and any hold buffers, to the first flop of the top segment. The
 # shortest chains whose first flop is on clk take a new flop at their head,
-# which keeps the link to that flop on one clock.
+# which keeps the link to that flop on one clock. A first flop behind a clock
+# gate counts, since scan_en opens every gate during the shift.
 set lengths {}
 foreach {index length} [exec python3 [file dirname [info script]]/chains.py lengths $::env(ECO_CHAIN_RECORD)] {
   dict set lengths $index $length
@@ -261,7 +266,7 @@ dict for {index length} $lengths {
       set net $next
     }
   }
-  set clock [root_port [[[$first getInst] findITerm CLK] getNet]]
+  set clock [root_port [[[$first getInst] findITerm CLK] getNet] 1]
   if {$clock eq "clk"} {
     lappend heads [list $length $index $net $first]
   }
