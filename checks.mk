@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 CI_THREADS ?= 8
 
-.PHONY: doc-tables reset-cone-top test-model bench-four-state check-placed-tile ci-tile vt-share own-checks signoff-function-top signoff-function-tile signoff-early-tile signoff-early-top \
+.PHONY: gate-clusters-tile doc-tables reset-cone-top test-model bench-four-state check-placed-tile ci-tile vt-share own-checks signoff-function-top signoff-function-tile signoff-early-tile signoff-early-top \
   signoff-tile signoff-top signoff ci flat-timing
 
 # Reference model self-test, in both simulators
@@ -118,6 +118,11 @@ doc-tables:
 .PHONY: survivors
 survivors:
 	$(MAKE) --no-print-directory -f tests/survivors/survivors.mk survivors
+
+# Each clock gate of the routed tile beside the centroid of its flops
+gate-clusters-tile: final-tile
+	mkdir -p build/gates
+	$(PYTHON) scripts/gate_clusters.py --def $(TILE_FINAL)/mxu_tile.def --csv build/gates/mxu_tile.csv
 
 # The project's own checks of what sign-off does not judge
 own-checks: survivors unit-bist doc-tables reset-cone-top bench-four-state check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top \
