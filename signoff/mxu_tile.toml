@@ -76,3 +76,8 @@ modes = ["shift"]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+# Release 1.2: power at +test=workload 15% below release 1.1's 5.64 mW
+[[goal]]
+figure = "power_mw"
+max = 4.79

@@ -1,0 +1,24 @@
+# Tile power on the FP8 and BF16 streams, and the power of all three streams
+# by cell class, register group and stage
+
+.PHONY: power-workloads power-breakdown
+
+POWER_BUILD := build/power
+
+# Each run also judges its configuration's power goal, and the die area goal
+# of the tile's limits, which needs the placement check's figure
+power-workloads: final-tile
+	$(SIGNOFF) run signoff/mxu_tile_fp8.toml --only placement,power,goals -j $(THREADS) --out build/signoff/mxu_tile_fp8
+	$(SIGNOFF) run signoff/mxu_tile_bf16.toml --only placement,power,goals -j $(THREADS) --out build/signoff/mxu_tile_bf16
+
+# $(call power_tables,NAME,RUN) writes the tables NAME* of the sign-off run RUN
+power_tables = $(PYTHON) scripts/power_breakdown.py --run build/signoff/$(2) \
+  --netlist $(TILE_FINAL)/mxu_tile.v $(addprefix --lef ,$(TILE_CELL_LEFS)) --name $(1) --out $(POWER_BUILD)
+
+# The workload stream's power comes from the whole sign-off run of the tile
+# (signoff-tile), and the others from power-workloads. Neither is rerun here.
+power-breakdown:
+	mkdir -p $(POWER_BUILD)
+	$(call power_tables,workload,mxu_tile)
+	$(call power_tables,fp8,mxu_tile_fp8)
+	$(call power_tables,bf16,mxu_tile_bf16)
