@@ -213,3 +213,5 @@ hold-cells-tile: $(TILE_FINAL)/mxu_tile.def
 include tb/rules.mk
 include flow/handoff/rules.mk
 include flow/eco/rules.mk
+include flow/abstract/rules.mk
+include flow/power/rules.mk
