@@ -482,19 +482,24 @@ dict for {net count} $taken {
 close $stream
 
 # Scan
-# SE comes from the scan enable net of the nearest 1.0 scan flop, and each
-# new flop goes to the head of one chain, shortest chains first.
+# SE comes from the scan enable net of the nearest 1.0 scan flop on the same
+# clock leaf, whose enable arrives for that leaf's clock, else of the nearest
+# one. Each new flop goes to the head of one chain, shortest chains first.
 set old_flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]] && [lsearch -exact $new_flops $inst] < 0} {
-    lappend old_flops [list $inst [center $inst]]
+    lappend old_flops [list $inst [center $inst] [[$inst findITerm CLK] getNet]]
   }
 }
 foreach flop $new_flops {
   set best ""
+  set leaf [[$flop findITerm CLK] getNet]
   foreach entry $old_flops {
-    lassign $entry other place
+    lassign $entry other place clock
     set gap [distance [center $flop] $place]
+    if {$clock ne $leaf} {
+      set gap [expr {$gap + 1e9}]
+    }
     if {$best eq "" || $gap < [lindex $best 0]} {
       set best [list $gap $other]
     }
@@ -513,27 +518,34 @@ if {[llength $heads] < [llength $new_flops]} {
 set ordered_flops [lsort -command {apply {{a b} {
   expr {[lindex [center $a] 0] - [lindex [center $b] 0]}
 }}} $new_flops]
+set scan_reach [ord::microns_to_dbu 40.0]
 set stream [open $reports/insertions.txt w]
 foreach flop $ordered_flops head [lrange $heads 0 [expr {[llength $new_flops] - 1}]] {
   lassign $head length index net first
   $first disconnect
   [$flop findITerm SI] connect $net
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] [escaped "${prefix}scan_buffer_$index"]]
-  set scan_net [odb::dbNet_create $block [escaped "${prefix}scan_$index"]]
-  [$buffer findITerm A] connect [[$flop findITerm QN] getNet]
-  [$buffer findITerm Y] connect $scan_net
-  $first connect $scan_net
-  $buffer setLocation {*}[$flop getLocation]
-  $buffer setPlacementStatus PLACED
-  lappend added $buffer
+  set reach [distance [center $flop] [center [$first getInst]]]
+  if {$reach > $scan_reach} {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] [escaped "${prefix}scan_buffer_$index"]]
+    set scan_net [odb::dbNet_create $block [escaped "${prefix}scan_$index"]]
+    [$buffer findITerm A] connect [[$flop findITerm QN] getNet]
+    [$buffer findITerm Y] connect $scan_net
+    $first connect $scan_net
+    $buffer setLocation {*}[$flop getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+  } else {
+    $first connect [[$flop findITerm QN] getNet]
+  }
   lappend changed_nets $net
   puts $stream "$index [$flop getName]"
+  puts [format "ECO: chain %s takes %s, %.1f um from its first flop" $index [$flop getName] [expr {$reach / 1000.0}]]
 }
 close $stream
 
 # The chain's first 1.0 flop may lie far up the spine, and a new flop's QN
-# alone drove that wire too slowly, so a buffer of the scan ports' size
-# drives each one, as the port's own buffer did.
+# alone drove such a wire too slowly, so a buffer of the scan ports' size
+# drives each link longer than 40 um, as the port's own buffer did.
 legalise_new
 
 # Supplies
@@ -596,6 +608,11 @@ report_new_paths
 global_route -start_incremental
 hold_untouched 1
 lock_kept
+
+# A new flop at a chain's head can miss hold at its scan input by 40 ps or
+# more, which took six buffers in a row. The kit's largest hold delay cell
+# gives that in one or two, so hold repair may use it here.
+unset_dont_use [get_lib_cells HB4xp67_ASAP7_75t_L]
 source $::env(ECO_REPAIR_TCL)
 unlock_kept
 hold_untouched 0
