@@ -23,6 +23,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# The tile alone, driven as the top drives it, for arithmetic cases that the unit bench leaves out
+[[extra_bench]]
+top = "tile_tb"
+files = ["model/mxu_ref_pkg.sv", "tests/tile/tile_tb.sv"]
+plusargs = ["+seed=1 +lane=1", "+seed=2 +lane=2"]
+
 # Port budgets, from the top's paths: a spine B flop and its wire across the
 # channel leave the tile 0.50 ns of an input cycle's 1.25, and the return path
 # up to 300 um of spine and three OR levels takes 0.70 ns after out_slice.
