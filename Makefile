@@ -215,3 +215,5 @@ include flow/handoff/rules.mk
 include flow/eco/rules.mk
 include flow/abstract/rules.mk
 include flow/power/rules.mk
+include flow/crosstalk/rules.mk
+include flow/handoff/tile_changes.mk

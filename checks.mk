@@ -126,15 +126,19 @@ gate-clusters-tile: final-tile
 
 # The project's own checks of what sign-off does not judge
 own-checks: survivors unit-bist doc-tables reset-cone-top bench-four-state check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top \
-  scan-shift-tile scan-shift-top clock-report-top vt-share flat-timing
+  scan-shift-tile scan-shift-top clock-report-top vt-share flat-timing check-abstract-tile gate-clusters-tile
 
-# Release 1.1: both levels as signed off for 1.0, then the ECO top, and the
-# own checks of both tops
+# Release 1.2: the re-implemented tile, the 1.0 top rebuilt on it and the
+# ECO top, then the tile's power on the FP8 and BF16 streams, the crosstalk
+# estimate, and the own checks of all levels
 signoff: signoff-tile
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory signoff-top-updates
+	$(MAKE) --no-print-directory power-workloads
+	$(MAKE) --no-print-directory -k -j 4 crosstalk
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory own-checks-updates
+	$(MAKE) --no-print-directory power-breakdown
 
 # The tile through placement, as CI runs it: equivalence of the synthesized
 # and placed netlists, the floorplan and scan targets, and a legal placement
