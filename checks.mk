@@ -117,7 +117,7 @@ doc-tables:
 # Formal checks of the mutants that survived the release 1.0 mutant runs
 .PHONY: survivors
 survivors:
-	$(MAKE) --no-print-directory -f tests/survivors/survivors.mk survivors
+	$(MAKE) --no-print-directory -f tests/survivors/survivors.mk survivors survivors-seed2-tests
 
 # Each clock gate of the routed tile beside the centroid of its flops
 gate-clusters-tile: final-tile

@@ -4,7 +4,8 @@
 // operands are free inputs shared by both copies.
 module survivor_align_stage (
   input  logic        clk,
-  input  logic        integer_update,
+  input  logic        integer_next,
+  input  logic        float_next,
   input  logic        forward_select,
   input  logic [31:0] forward_bits,
   input  logic        forward_zero,
@@ -23,6 +24,30 @@ module survivor_align_stage (
   input  logic        term_zero
 );
 
+  // Stage clocks
+  // Each half of A1 opens on a class flop of its own, set at the edge before
+  // from a free input, as the tile's pair_integer_update and pair_float_update
+  // are. Both copies take the same gated clocks, so every enable sequence of
+  // the tile is covered, including ones with both halves open.
+  logic integer_update = 1'b0;
+  logic float_update = 1'b0;
+
+  always_ff @(posedge clk) begin
+    integer_update <= integer_next;
+    float_update <= float_next;
+  end
+
+  logic integer_clock;
+  logic float_clock;
+
+  mxu_clock_gate integer_gate (
+    .clk, .enable(integer_update), .test_enable(1'b0), .gated_clk(integer_clock)
+  );
+
+  mxu_clock_gate float_gate (
+    .clk, .enable(float_update), .test_enable(1'b0), .gated_clk(float_clock)
+  );
+
   // Pair terms
   always_comb begin
     if (!term_nan && !term_infinite) begin
@@ -35,9 +60,11 @@ module survivor_align_stage (
   // A zero float operand has no fraction bits. The cell clears them when it
   // reads a zero accumulator for a float update, a SET starts from a signed
   // zero, and a forwarded zero is the signed zero of a float update, since a
-  // float update forwards only from a float update.
+  // float update forwards only from a float update. The operand's bits and
+  // its flags load at the same edge for a float update, the flags on the M2
+  // float clock.
   always_comb begin
-    if (!integer_update) begin
+    if (float_update) begin
       if (accumulator_zero)
         assume (accumulator_bits[22:0] == '0);
       if (forward_zero)
@@ -45,7 +72,6 @@ module survivor_align_stage (
     end
   end
 
-  logic        round_integer;
   logic [31:0] integer_sum [2];
   logic [27:0] sum [2];
   logic [9:0]  exponent [2];
@@ -55,13 +81,9 @@ module survivor_align_stage (
   logic        infinite_sign [2];
   logic        zero_sign [2];
 
-  always_ff @(posedge clk) begin
-    round_integer <= integer_update;
-  end
-
   for (genvar copy = 0; copy < 2; copy++) begin : stages
     mxu_cell_align align (
-      .clk, .forward_select, .forward_bits, .forward_zero, .forward_infinite, .forward_nan,
+      .integer_clock, .float_clock, .forward_select, .forward_bits, .forward_zero, .forward_infinite, .forward_nan,
       .accumulator_bits, .accumulator_zero, .accumulator_infinite, .accumulator_nan,
       .integer_term, .term_significand(term_significand[copy]), .term_exponent(term_exponent[copy]),
       .term_sign, .term_nan, .term_infinite, .term_zero,
@@ -71,23 +93,29 @@ module survivor_align_stage (
     );
   end
 
-  // The A1 register agrees, but for the exponent beside a zero sum and for
-  // sum, sign and exponent of a NaN or infinity. An INT8 update reads only the
-  // integer sum.
-  logic filled = 1'b0;
+  // Each half of A1 agrees once it has loaded, the float half but for the
+  // exponent beside a zero sum and for sum, sign and exponent of a NaN or
+  // infinity. A closed half holds while updates of the other class pass, and
+  // A2 reads only the half of the update's own class.
+  logic integer_loaded = 1'b0;
+  logic float_loaded = 1'b0;
 
-  always_ff @(posedge clk) begin
-    filled <= 1'b1;
+  always_ff @(posedge integer_clock) begin
+    integer_loaded <= 1'b1;
+  end
+
+  always_ff @(posedge float_clock) begin
+    float_loaded <= 1'b1;
   end
 
   always_comb begin
-    if (filled) begin
+    if (integer_loaded)
       equal_integer: assert (integer_sum[0] == integer_sum[1]);
-      if (!round_integer)
-        equal_a1: assert (nan[0] == nan[1] && infinite[0] == infinite[1] && infinite_sign[0] == infinite_sign[1]
-                          && zero_sign[0] == zero_sign[1]
-                          && (nan[0] || infinite[0] || (sum[0] == sum[1] && sign[0] == sign[1]
-                              && (exponent[0] == exponent[1] || sum[0] == '0))));
+    if (float_loaded) begin
+      equal_a1: assert (nan[0] == nan[1] && infinite[0] == infinite[1] && infinite_sign[0] == infinite_sign[1]
+                        && zero_sign[0] == zero_sign[1]
+                        && (nan[0] || infinite[0] || (sum[0] == sum[1] && sign[0] == sign[1]
+                            && (exponent[0] == exponent[1] || sum[0] == '0))));
     end
   end
 

@@ -1,5 +1,6 @@
-# Checks of the mutants that survived the release 1.0 mutant runs, run from
-# the project's root: make -f tests/survivors/survivors.mk survivors
+# Checks of the mutants that survived the release 1.0 mutant runs and the
+# second draw of release 1.1, run from the project's root:
+# make -f tests/survivors/survivors.mk survivors
 
 include tools/tools.mk
 
@@ -89,6 +90,10 @@ survivors-seen-failing: $(SURVIVORS_BUILD)/tile_4/mutant.sv $(SURVIVORS_BUILD)/t
 	  $(SURVIVORS_BUILD)/rtl_plain/mxu_issue.sv > $(BAD)/rtl/mxu_issue.sv
 	sed -e 's#^mxu_issue.sv .*#mxu_issue.sv $(BAD)/rtl/mxu_issue.sv#' $(SURVIVORS)/tile_control.sby > $(BAD)/tile_control.sby
 	$(call refute,$(BAD)/tile_control.sby,$(BAD)/tile_control)
+	sed -e 's/pair_float_update <= multiply_float_update;/pair_float_update <= multiply_update;/' \
+	  $(SURVIVORS_BUILD)/rtl_plain/mxu_tile.sv > $(BAD)/rtl/mxu_tile.sv
+	sed -e 's#^mxu_tile.sv .*#mxu_tile.sv $(BAD)/rtl/mxu_tile.sv#' $(SURVIVORS)/tile_control.sby > $(BAD)/tile_control_class.sby
+	$(call refute,$(BAD)/tile_control_class.sby,$(BAD)/tile_control_class)
 	sed -e '/always_comb assume (!scan_en);/d' $(SURVIVORS)/write_gate.sv > $(BAD)/write_gate.sv
 	sed -e 's#^tests/survivors/write_gate.sv#write_gate.sv $(BAD)/write_gate.sv#' $(SURVIVORS)/write_gate.sby > $(BAD)/write_gate.sby
 	$(call refute,$(BAD)/write_gate.sby,$(BAD)/write_gate)
@@ -107,4 +112,176 @@ survivor-bench:
 	cd $(TREE) && $(call simulate,$(shell cd $(TREE) && $(PYTHON) -c "import json; d = json.load(open('design.json')); \
 	  print(' '.join(d['files'] + d['bench']['files']))") macros/fakeregfile_64x64.sv $(wildcard $(TREE)/tb/cells/*.sv) -Itb,mxu_tb,$(RUN) +period_ns=1.25)
 
+# Second draw (seed 2), on the patched release 1.1 sources that make
+# eco-source writes
+SEED2_RTL ?= build/mxu_top_updates/src/rtl
+SEED2_BUILD := $(SURVIVORS_BUILD)/seed2
+SEED2_PROOFS := pair_seed2_12 queue_reads tile_inputs
+SEED2_TOP_CUT := mxu_tile mxu_drain mxu_register_port mxu_registers mxu_updates mxu_tap mxu_reset_sync
+SEED2_STAGES := mxu_cell_multiply mxu_cell_pair mxu_cell_align mxu_cell_round
+
+.PHONY: $(SEED2_PROOFS) survivors-seed2-seen-failing survivors-seed2-tests
+
+survivors: $(SEED2_PROOFS)
+
+$(SEED2_BUILD)/rtl_plain/stamp: $(SURVIVORS)/strip_assertions.py FORCE
+	test -f $(SEED2_RTL)/mxu_updates.sv || { echo "$(SEED2_RTL) holds no patched sources: make eco-source"; exit 1; }
+	$(PYTHON) $(SURVIVORS)/strip_assertions.py $(dir $@) $(SEED2_RTL)/*.sv
+	touch $@
+
+$(SEED2_BUILD)/top_boxes.v: $(SEED2_BUILD)/rtl_plain/stamp
+	yosys -q -p "read_slang $(addprefix --top ,$(SEED2_TOP_CUT)) $(KIT_CELLS) $(wildcard $(SEED2_BUILD)/rtl_plain/mxu_*.sv); \
+	  blackbox $(SEED2_TOP_CUT); write_verilog -blackboxes -noattr $@"
+
+$(SEED2_BUILD)/stage_boxes.v: $(SEED2_BUILD)/rtl_plain/stamp
+	yosys -q -p "read_slang $(addprefix --top ,$(SEED2_STAGES)) $(SEED2_BUILD)/rtl_plain/mxu_pkg.sv \
+	  $(wildcard $(SEED2_BUILD)/rtl_plain/mxu_cell_*.sv); blackbox $(SEED2_STAGES); write_verilog -blackboxes -noattr $@"
+
+$(SEED2_BUILD)/draw_%/mutant.sv: $(SURVIVORS)/seed2_mutants.py FORCE
+	$(PYTHON) $(SURVIVORS)/seed2_mutants.py renamed $* $@ --rtl $(SEED2_RTL)
+
+pair_seed2_12: $(SEED2_BUILD)/rtl_plain/stamp $(SEED2_BUILD)/draw_12/mutant.sv
+	$(call prove,$@)
+
+queue_reads: $(SEED2_BUILD)/top_boxes.v
+	$(call prove,$@)
+
+tile_inputs: $(SEED2_BUILD)/stage_boxes.v
+	$(call prove,$@)
+
+# Each seed 2 check against an input that it must reject, in a run that must
+# end in a counterexample. The queue and tile checks keep only their end
+# property there, so that no helper invariant fails first.
+SEED2_BAD := $(SEED2_BUILD)/bad
+END_PROPERTY_ONLY = sed -E -e '/$(1)/! s/([a-z_]+): assert \(/\1: cover (/'
+BOUNDED = -e 's/^mode prove/mode bmc/' -e 's/^depth .*/depth $(1)/'
+
+define refute_counterexample
+	! $(SBY) -f $(1) -d $(2) > $(2).log 2>&1
+	grep -q "DONE (FAIL" $(2).log
+	grep -h "failed assertion" $(2).log | sort -u
+endef
+
+survivors-seed2-seen-failing: $(SEED2_BUILD)/draw_12/mutant.sv $(SEED2_BUILD)/top_boxes.v $(SEED2_BUILD)/stage_boxes.v
+	rm -rf $(SEED2_BAD)
+	mkdir -p $(SEED2_BAD)
+	sed -e "s/n == 12 && 1'b1/n == 8 \&\& 1'b1/" $(SEED2_BUILD)/draw_12/mutant.sv > $(SEED2_BAD)/leaf_8.sv
+	sed -e 's#^mutant.sv .*#mutant.sv $(SEED2_BAD)/leaf_8.sv#' $(SURVIVORS)/pair_seed2_12.sby > $(SEED2_BAD)/pair_leaf_8.sby
+	$(call refute_counterexample,$(SEED2_BAD)/pair_leaf_8.sby,$(SEED2_BAD)/pair_leaf_8)
+	sed -e 's/assign unit_empty = !link_valid && /assign unit_empty = /' \
+	  $(SEED2_BUILD)/rtl_plain/mxu_top.sv > $(SEED2_BAD)/mxu_top.sv
+	sed -e 's#^mxu_top.sv .*#mxu_top.sv $(SEED2_BAD)/mxu_top.sv#' $(call BOUNDED,30) \
+	  $(SURVIVORS)/queue_reads.sby > $(SEED2_BAD)/queue_reads_104.sby
+	$(call refute_counterexample,$(SEED2_BAD)/queue_reads_104.sby,$(SEED2_BAD)/queue_reads_104)
+	$(call END_PROPERTY_ONLY,unmarked_read) -e 's/assume \(!scan_en && !scan_mode\);/assume (!scan_en);/' \
+	  $(SURVIVORS)/queue_reads.sv > $(SEED2_BAD)/queue_reads_scan_mode.sv
+	sed -e 's#^tests/survivors/queue_reads.sv#queue_reads.sv $(SEED2_BAD)/queue_reads_scan_mode.sv#' $(call BOUNDED,30) \
+	  $(SURVIVORS)/queue_reads.sby > $(SEED2_BAD)/queue_reads_scan_mode.sby
+	$(call refute_counterexample,$(SEED2_BAD)/queue_reads_scan_mode.sby,$(SEED2_BAD)/queue_reads_scan_mode)
+	$(call END_PROPERTY_ONLY,same_slice) -e '/always_comb assume \(!scan_en\);/d' \
+	  $(SURVIVORS)/tile_inputs.sv > $(SEED2_BAD)/tile_inputs_scan.sv
+	sed -e 's#^tests/survivors/tile_inputs.sv#tile_inputs.sv $(SEED2_BAD)/tile_inputs_scan.sv#' $(call BOUNDED,20) \
+	  $(SURVIVORS)/tile_inputs.sby > $(SEED2_BAD)/tile_inputs_scan.sby
+	$(call refute_counterexample,$(SEED2_BAD)/tile_inputs_scan.sby,$(SEED2_BAD)/tile_inputs_scan)
+
+# Directed tests in the simulator: every test passes on the patched RTL, and
+# each fails on the mutant that it was written for (test:draw)
+SEED2_KILLS := queue_full:11 int_nan:26 bist_length:95 bist_length:101 bist_takeover:104
+SEED2_TESTS := queue_full int_nan bist_length bist_takeover
+seed2_sources = $(1)/mxu_pkg.sv $$(ls $(1)/*.sv | grep -v /mxu_pkg.sv) $(SEED2_RTL)/../model/mxu_ref_pkg.sv \
+  $(SEED2_RTL)/../macros/fakeregfile_64x64.sv $(KIT_CELLS) $(SURVIVORS)/directed_tb.sv
+
+survivors-seed2-tests: $(SEED2_BUILD)/rtl_plain/stamp
+	rm -rf $(SEED2_BUILD)/tests
+	mkdir -p $(SEED2_BUILD)/tests
+	for test in $(SEED2_TESTS); do \
+	  $(call simulate,$(call seed2_sources,$(SEED2_RTL)),mxu_directed_tb,+test=$$test +period_ns=1.25) \
+	    > $(SEED2_BUILD)/tests/$$test.log 2>&1; \
+	  tail -1 $(SEED2_BUILD)/tests/$$test.log | grep -q "^BENCH PASS" || { echo "$$test fails on the RTL"; exit 1; }; \
+	  echo "$$test: BENCH PASS"; \
+	done
+	for kill in $(SEED2_KILLS); do \
+	  test=$${kill%:*}; draw=$${kill#*:}; tree=$(SEED2_BUILD)/tests/draw_$$draw; \
+	  $(PYTHON) $(SURVIVORS)/seed2_mutants.py tree $$draw $$tree --rtl $(SEED2_RTL) || exit 1; \
+	  $(call simulate,$(call seed2_sources,$$tree),mxu_directed_tb,+test=$$test +period_ns=1.25) \
+	    > $$tree/$$test.log 2>&1; \
+	  ! grep -q "^BENCH PASS" $$tree/$$test.log || { echo "draw $$draw passes $$test"; exit 1; }; \
+	  echo "draw $$draw, $$test: $$(grep -h -m1 '^FAIL' $$tree/$$test.log)"; \
+	done
+
 FORCE:
+
+# Release 1.2 tile: mutants of the class flops that enable the stage clock
+# gates, and of the read control, each in a miter against the tile as written.
+# The miter takes each gate as a clock enable, which gate_enable checks, and a
+# tile of one cell column, since the four cells are alike and share all control.
+# reset_rules checks what the top's reset gives a tile, which draw 96 needs.
+GATES_BUILD := $(SURVIVORS_BUILD)/gates
+GATE_PROOFS := tile_31 tile_92 tile_96 tile_seed2_113 tile_seed3_90 tile_seed3_97
+
+.PHONY: gate_enable reset_rules $(GATE_PROOFS) survivors-gates-seen-failing
+
+survivors: gate_enable reset_rules $(GATE_PROOFS)
+
+$(GATES_BUILD)/mxu_pkg.sv: rtl/mxu_pkg.sv
+	mkdir -p $(@D)
+	sed -e 's/localparam int COLS = 4;/localparam int COLS = 1;/' $< > $@
+	grep -q 'localparam int COLS = 1;' $@
+
+$(GATES_BUILD)/original.sv: $(SURVIVORS)/tile_enables.py FORCE
+	$(PYTHON) $(SURVIVORS)/tile_enables.py original $@
+
+$(GATES_BUILD)/%/mutant.sv: $(SURVIVORS)/tile_enables.py FORCE
+	$(PYTHON) $(SURVIVORS)/tile_enables.py $* $@
+
+gate_enable reset_rules:
+	mkdir -p $(SURVIVORS_BUILD)
+	rm -rf $(SURVIVORS_BUILD)/$@
+	$(call prove,$@)
+
+$(GATE_PROOFS): %: $(GATES_BUILD)/mxu_pkg.sv $(GATES_BUILD)/original.sv $(GATES_BUILD)/%/mutant.sv
+	rm -rf $(GATES_BUILD)/$@/proof
+	$(SBY) -f $(SURVIVORS)/tile_gates.sby $@ -d $(GATES_BUILD)/$@/proof > $(GATES_BUILD)/$@/proof.log 2>&1 \
+	  || { grep -h "summary\|DONE" $(GATES_BUILD)/$@/proof.log; exit 1; }
+	grep -h "DONE" $(GATES_BUILD)/$@/proof.log
+
+# Each check against an input that it must reject, in a run that must end in
+# a counterexample. The tile checks run bounded from reset with their output
+# properties only: the slice gate without its reset term, the A1 float gate
+# opened by the integer class, draw 96 without the reset rules, and draw 92
+# with a float update that forwards from an INT8 update. The gate
+# check runs with scan_en free, and the reset rules check with scan_mode free
+# and with spine B's read flop left out of the reset.
+GATES_BAD := $(GATES_BUILD)/bad
+GATES_BOUNDED := -e 's/^mode prove/mode bmc/' -e 's/^depth .*/depth 12/' -e 's/read_slang /read_slang -D NO_STAGE_INVARIANTS /'
+
+define refute_gates
+	! $(SBY) -f $(1) $(2) -d $(3) > $(3).log 2>&1
+	grep -q "DONE (FAIL" $(3).log
+	grep -h "failed assertion" $(3).log | sort -u
+endef
+
+survivors-gates-seen-failing: $(GATES_BUILD)/mxu_pkg.sv $(GATES_BUILD)/original.sv $(GATES_BUILD)/tile_92/mutant.sv \
+  $(GATES_BUILD)/tile_96/mutant.sv $(GATES_BUILD)/slice_no_reset/mutant.sv $(GATES_BUILD)/float_by_integer/mutant.sv
+	rm -rf $(GATES_BAD)
+	mkdir -p $(GATES_BAD)
+	sed $(GATES_BOUNDED) -e 's#/tile_92/#/slice_no_reset/#' $(SURVIVORS)/tile_gates.sby > $(GATES_BAD)/slice_no_reset.sby
+	$(call refute_gates,$(GATES_BAD)/slice_no_reset.sby,tile_92,$(GATES_BAD)/slice_no_reset)
+	sed $(GATES_BOUNDED) -e 's#/tile_92/#/float_by_integer/#' $(SURVIVORS)/tile_gates.sby > $(GATES_BAD)/float_by_integer.sby
+	$(call refute_gates,$(GATES_BAD)/float_by_integer.sby,tile_92,$(GATES_BAD)/float_by_integer)
+	sed $(GATES_BOUNDED) -e 's/ -D ASSUME_RESET_RULES//' $(SURVIVORS)/tile_gates.sby > $(GATES_BAD)/no_reset_rules.sby
+	$(call refute_gates,$(GATES_BAD)/no_reset_rules.sby,tile_96,$(GATES_BAD)/no_reset_rules)
+	sed $(GATES_BOUNDED) -e 's/ -D ASSUME_FORWARD_KIND/ -D MIXED_FORWARD/' $(SURVIVORS)/tile_gates.sby > $(GATES_BAD)/mixed_forward.sby
+	$(call refute_gates,$(GATES_BAD)/mixed_forward.sby,tile_92,$(GATES_BAD)/mixed_forward)
+	sed -e '/always_comb assume (!scan_en);/d' $(SURVIVORS)/gate_enable.sv > $(GATES_BAD)/gate_enable.sv
+	sed -e 's#^tests/survivors/gate_enable.sv#gate_enable.sv $(GATES_BAD)/gate_enable.sv#' \
+	  $(SURVIVORS)/gate_enable.sby > $(GATES_BAD)/gate_enable.sby
+	$(call refute_gates,$(GATES_BAD)/gate_enable.sby,,$(GATES_BAD)/gate_enable)
+	sed -e '/always_comb assume (!scan_mode);/d' $(SURVIVORS)/reset_rules.sv > $(GATES_BAD)/reset_rules.sv
+	sed -e 's#^tests/survivors/reset_rules.sv#reset_rules.sv $(GATES_BAD)/reset_rules.sv#' \
+	  $(SURVIVORS)/reset_rules.sby > $(GATES_BAD)/reset_rules_scan.sby
+	$(call refute_gates,$(GATES_BAD)/reset_rules_scan.sby,,$(GATES_BAD)/reset_rules_scan)
+	sed -e "s/read_low_q <= 1'b0;/read_low_q <= read_low_q;/" rtl/mxu_spine_copy.sv > $(GATES_BAD)/mxu_spine_copy.sv
+	sed -e 's#^rtl/mxu_spine_copy.sv#mxu_spine_copy.sv $(GATES_BAD)/mxu_spine_copy.sv#' \
+	  $(SURVIVORS)/reset_rules.sby > $(GATES_BAD)/reset_rules_spine.sby
+	$(call refute_gates,$(GATES_BAD)/reset_rules_spine.sby,,$(GATES_BAD)/reset_rules_spine)

@@ -3,11 +3,21 @@ module survivor_tile_control (
   input logic       clk,
   input logic       rst_n,
   input logic [3:0] write_enable,
+  input logic       input_update,
+  input logic       input_integer_update,
+  input logic       input_float_update,
+  input logic [1:0] input_format,
   input logic       multiply_update,
+  input logic       multiply_integer_update,
+  input logic       multiply_float_update,
   input logic       multiply_read,
   input logic       multiply_set,
   input logic [1:0] multiply_format,
   input logic [1:0] multiply_accumulator,
+  input logic       pair_update,
+  input logic       pair_integer_update,
+  input logic       pair_float_update,
+  input logic       pair_integer,
   input logic       align_update,
   input logic [1:0] align_accumulator,
   input logic       align_integer
@@ -39,6 +49,20 @@ module survivor_tile_control (
   always_comb begin
     if (started && multiply_update && !multiply_set && align_update && multiply_accumulator == align_accumulator)
       forward_kind: assert ((multiply_format == mxu_pkg::FMT_INT8) == align_integer);
+  end
+
+  // The class flops that open the M1, M2 and A1 clock gates follow the update
+  // and its kind through the stages, so each half loads exactly for the
+  // updates of its class and A2 reads the half that the update loaded
+  always_comb begin
+    if (started) begin
+      input_class: assert (input_integer_update == (input_update && input_format == mxu_pkg::FMT_INT8)
+                           && input_float_update == (input_update && input_format != mxu_pkg::FMT_INT8));
+      multiply_class: assert (multiply_integer_update == (multiply_update && multiply_format == mxu_pkg::FMT_INT8)
+                              && multiply_float_update == (multiply_update && multiply_format != mxu_pkg::FMT_INT8));
+      pair_class: assert (pair_integer_update == (pair_update && pair_integer)
+                          && pair_float_update == (pair_update && !pair_integer));
+    end
   end
 
 endmodule
