@@ -238,7 +238,8 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]
 }
 
 # A driver without a load has no extracted wire, and sign-off passes it.
-# Every other unannotated driver fails.
+# An output left open, such as an adder's unused carry, has no net at all
+# (the database gives NULL). Every other unannotated driver fails.
 set unloaded 0
 set unexplained {}
 set listing [lindex [regexp -inline {unannotated drivers\.\n(.*?)Found} $annotation] 1]
@@ -247,7 +248,7 @@ foreach name [split [string trim $listing] \n] {
   set pin [get_pins -quiet $name]
   if {[llength $pin] == 1} {
     set net [get_nets -quiet -of_objects $pin]
-    if {![llength $net] || ([llength [get_pins -quiet -of_objects $net]] == 1
+    if {![llength $net] || $net eq "NULL" || ([llength [get_pins -quiet -of_objects $net]] == 1
         && ![llength [get_ports -quiet -of_objects $net]])} {
       incr unloaded
       continue
