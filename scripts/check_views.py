@@ -321,10 +321,16 @@ def check_netlist(report, level, mode, args, handoff):
     if not dangling:
         report.check(False, "%s %s: no count of nets without loads in the output" % (level, mode))
         return
-    allowed = int(dangling.group(1))
+    # and an output left open has no net at all, which the reader counts too
+    opened = re.search(r"^open outputs (\d+)", output, re.M)
+    if not opened:
+        report.check(False, "%s %s: no count of open outputs in the output" % (level, mode))
+        return
+    allowed = int(dangling.group(1)) + int(opened.group(1))
     report.check(int(unannotated.group(1)) <= allowed and int(partial.group(1)) == 0,
-                 "%s SPEF: %s instances linked, %s nets unannotated (%d drive nothing), %s partly"
-                 % (level, linked.group(1), unannotated.group(1), allowed, partial.group(1)))
+                 "%s SPEF: %s instances linked, %s nets unannotated (%s drive nothing, %s outputs open), %s partly"
+                 % (level, linked.group(1), unannotated.group(1), dangling.group(1), opened.group(1),
+                    partial.group(1)))
 
     said = output.split("read_sdc begin\n", 1)[-1].split("read_sdc end\n", 1)[0]
     said = [line for line in said.splitlines() if line.strip()]

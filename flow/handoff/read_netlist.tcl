@@ -27,6 +27,17 @@ foreach net [get_nets *] {
 }
 puts "dangling nets $dangling"
 
+# Outputs left open, such as an adder's unused carry, which have no net
+# (the reader gives NULL for it)
+set open 0
+foreach pin [get_pins -quiet -hierarchical * -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net] || $net eq "NULL"} {
+    incr open
+  }
+}
+puts "open outputs $open"
+
 # Whatever the reader says about the constraints stands between the marks
 puts "read_sdc begin"
 read_sdc $::env(HANDOFF_SDC)

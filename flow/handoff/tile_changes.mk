@@ -28,3 +28,6 @@ tile-changes: $(TILE_CHANGES_CORNERS:%=$(TILE_CHANGES_VIEWS)/mxu_tile_%.lib) scr
 	  --abstract-lef $(TILE_CHANGES_VIEWS)/mxu_tile.lef \
 	  --power-baseline $(TILE_CHANGES_POWER_BASELINE) $(addprefix --power-report ,$(TILE_CHANGES_POWER)) \
 	  --tile-def $(TILE_CHANGES_DEF) --rst $(TILE_CHANGES_RST)
+
+# The hand-off writes the page after the views, once make signoff has run
+handoff: tile-changes
