@@ -258,3 +258,84 @@ the test or run that covers the finding and that fails without its fix.
        that every new cell lands in the box. A copy that kept the fill
        stopped in legalization with 100 cells unplaced (DPL-0036, Release 1.1
        ECO record).
+
+Release 1.2
+-----------
+
+The plan for release 1.2, the tile's power recovery, was reviewed before the
+tile was changed, and two findings of earlier releases were carried into it
+(G1, G2). Each row names the test or run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The gated read-out register is never cleared by reset. It loads only
+       on a read and once more to clear, and reset opens no gate. From a
+       random or all-ones start the column bus ORs in the other tiles' start
+       values and the first beat is wrong, and a read in flight at a reset
+       edge leaves the slice loaded after the reset.
+     - high
+     - The slice gate's enable flop is also set while ``rst_n`` is low, and
+       the register loads zero then (specification, Release 1.2).
+     - sign-off's gate-level runs from random starts. A scratch copy
+       without the reset term failed all 12 runs from two of the three
+       random starts on each netlist (the drain's slice timing assertion,
+       right after the first reset), where the release RTL passes all 24.
+       The all-ones start and the RTL bench's reset runs, which start from
+       zeros, pass on that copy too, so they do not cover it. The formal
+       check ``survivors-gates-seen-failing`` fails at step 2 on the same
+       copy (Mutant survivors record, section Release 1.2 tile). A read in
+       flight at a reset edge is cleared one edge later even without the
+       term, so that half of the finding does not hold.
+   * - P2
+     - The INT8 target was stated twice with different values, 4.8 mW and
+       15% below 5.64 mW (4.794 mW).
+     - low
+     - One limit, 4.79 mW, as a goal on ``power_mw`` in the tile's own
+       sign-off configuration.
+     - sign-off's goals check in the tile's whole run (4.138 mW, Release 1.2
+       power recovery record)
+   * - P3
+     - The FP8 and BF16 targets had no figure, because sign-off measures
+       power on one bench run only.
+     - medium
+     - One configuration per stream (``mxu_tile_fp8``, ``mxu_tile_bf16``)
+       on the same database, each with its goal 10% below its release 1.1
+       figure, run with ``--only placement,power,goals`` on the 1.1 tile
+       first and then on the 1.2 tile.
+     - ``make power-workloads`` (1.1: 5.200 and 4.992 mW; 1.2: 4.460 and
+       4.241 mW)
+   * - G1
+     - Crosstalk had never been analysed, with the router's noise cures off
+       at the top, and release 1.2 could weaken drivers.
+     - medium
+     - An estimate from sign-off's extracted coupling, grounded at twice
+       its value for setup at SS and at none for hold at FF, in every mode,
+       at the tile, both tops and flat. It fails on parasitics without
+       coupling and on any negative slack that is not listed with its
+       figure and reason.
+     - ``make crosstalk`` (Release 1.2 power recovery record, section
+       Crosstalk estimate). It failed on parasitics with the coupling
+       removed. On release 1.2 every estimate is positive except hold at
+       the 1.0-function top (-10.1 ps on one scan input), which is listed;
+       the unit's ECO top and the flat unit give +2.0 ps.
+   * - G2
+     - A second mutant draw (seed 2) of the release 1.1 RTL left survivors
+       in 1.0 logic that were not analysed.
+     - medium
+     - Each survivor analysed: a proof that no port observes it, or a
+       listed survivor with the test that it needs.
+     - the seed-2 draw met both bars (26 of 30, 15 of 20). Of its nine
+       survivors, four are proved unobservable by SymbiYosys checks in
+       ``make survivors`` (three of them with a last step by reading) and
+       five are killed by directed tests outside the locked bench
+       (``make -f tests/survivors/survivors.mk survivors-seed2-tests``),
+       each seen failing on its mutant (Mutant survivors record, section
+       Second draw).

@@ -1,16 +1,50 @@
 Power and IR drop
 =================
 
-oliveira-mxu draws about 75 mW at its workload, on one 0.7 V supply. The
-eight tiles take 45.1 mW of it (5.64 mW each), and the three queue SRAMs and
-the spine's own cells the rest. The workload is the testbench's
+oliveira-mxu draws about 63 mW at its workload, on one 0.7 V supply. The
+eight tiles take 33.1 mW of it (4.14 mW each), and the three queue SRAMs
+and the spine's own cells the rest. The workload is the testbench's
 ``+test=workload`` run, which issues back-to-back INT8 rank-2 updates on
 random operands every cycle at 800 MHz. Sign-off's power analysis runs it on
 the final netlist with extracted parasitics at the typical corner (0.7 V,
 25 C). The simulation has no cell delays, so glitch power is left out.
 
-The figures on this page come from the release run of release 1.1. Each
+The figures on this page come from the release run of release 1.2. Each
 generated table names the layout it was taken from.
+
+Power of the tile by stream
+---------------------------
+
+Release 1.2 gates the tile's stage registers by class and its slice
+register by use (specification, section Release 1.2). The same tile
+database is measured on the three streams of the testbench, each over its
+whole run, by sign-off's power check in three configurations.
+
+.. list-table:: Tile power, typical corner, mW
+   :header-rows: 1
+
+   * - Run
+     - Release 1.1
+     - Release 1.2
+     - Target
+   * - ``+test=workload`` (INT8)
+     - 5.64
+     - 4.14
+     - at most 4.79
+   * - ``+test=fp8``
+     - 5.20
+     - 4.46
+     - at most 4.68
+   * - ``+test=bf16``
+     - 4.99
+     - 4.24
+     - at most 4.49
+
+In INT8 the float halves of M1, M2 and A1 now hold, and so does the
+rounding logic behind them. In FP8 and BF16 the integer halves hold. The
+slice register is clocked only for a read and the clear after it, and the
+clock tree below every closed gate stops. The Release 1.2 power recovery
+record gives the breakdown by class and stage and what each change saved.
 
 Drop requirement
 ----------------
@@ -80,9 +114,9 @@ The top takes each tile's power from the tile's own whole sign-off run under
 run is missing, the top's analysis gives the tiles no power and still passes,
 so ``scripts/ir_table.py`` stops when the top draws less than its tiles. The
 release run behind this page ran the whole sign-off of the tile first, and
-the top's analysis then took the tile's 5.64 mW from it. The column "Added
-for macros and blocks" holds those eight tiles (45.1 mW) and the SRAMs' 4 mW
-each (12 mW).
+the top's analysis then took the tile's 4.14 mW from it. The column "Added
+for macros and blocks" holds those eight tiles (33.1 mW) and the SRAMs'
+4 mW each (12 mW).
 
 Tables and maps
 ---------------

@@ -643,6 +643,95 @@ up the spine. The unit chains then hold 430 to 432 flops, as before. The
 changed nets are routed incrementally, and the new paths are repaired with
 every 1.0 cell and net held.
 
+Release 1.2
+-----------
+
+Release 1.2 lowers the tile's power without changing its function, clock,
+outline or pins. The tile is re-implemented with its stage registers and its
+slice register clock-gated by use, and the top takes it as a drop-in macro.
+The top's RTL and scripts are the 1.0 ones, the top is rebuilt on the new
+tile's views, and the 1.1 ECO is applied again by its script. ID and IDCODE
+keep their 1.1 values, because nothing changes at the ports or registers.
+The integration notes name the tile's revision.
+
+Stage clock gates
+~~~~~~~~~~~~~~~~~
+
+In release 1.1 every stage register of a cell was clocked in every cycle,
+although an INT8 update leaves the float half of each stage unused and a
+float update the integer half. Each cell now splits its M1, M2 and A1
+registers into an integer and a float half, and each half has its own
+``mxu_clock_gate``. A gate's enable is a flop of the tile that holds the
+valid and the class of the update one stage ahead, set from the stage before
+with no logic between the flop and the gate, so that the enable has almost
+the whole cycle to reach a gate placed among its flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register half
+     - Contents
+     - Gate enable (loaded at the edge before)
+   * - M1 integer
+     - ``integer_product0``, ``integer_product1``
+     - ``input_integer_update`` (``in_valid`` and ``in_fmt`` = INT8)
+   * - M1 float
+     - ``larger``, ``smaller``, ``shift``, ``exponent``, sign and class flags
+     - ``input_float_update`` (``in_valid`` and any float format)
+   * - M2 integer
+     - ``integer_term``
+     - ``multiply_integer_update``
+   * - M2 float
+     - ``significand``, ``term_exponent``, sign and class flags, and the
+       zero, infinity and NaN flags of the accumulator operand
+     - ``multiply_float_update``
+   * - A1 integer
+     - ``integer_sum``
+     - ``pair_integer_update``
+   * - A1 float
+     - ``sum``, ``exponent``, signs and class flags
+     - ``pair_float_update``
+
+The class flops are cleared by ``rst_n`` like the stage valid bits they go
+with. A gated half holds its value while updates of the other class pass,
+and the first update of its class after a change loads it like any other
+update. No register reads a held value. Each half feeds only the next half
+of the same class, the accumulator write multiplexer selects the A1 integer
+or float result with the class of the same update, and forwarding joins only
+updates of one kind (Ordering and issue). The accumulator operand, the
+forward register and the control registers stay on the free-running clock,
+because both classes read them. Every gate has ``scan_en`` on its test
+enable, so every flop shifts, and the tile keeps its five scan chains.
+
+Read-out register
+~~~~~~~~~~~~~~~~~
+
+The 128-bit slice register holds zero in every cycle without a read, so
+that the top's OR tree sees only the tile that is read. In release 1.1 it
+was clocked in every cycle to load that zero. It now has a gate whose enable
+flop is set for a read in M1 (the load) and for a read in M2 (the clear
+after it), and also while ``rst_n`` is low. After the first reset edge the
+gate is open and the read valid is clear, so the register loads zero at the
+next edge. That holds from any start state, and a read in flight at the
+reset edge cannot leave a value in the register. The timing of ``out_slice``
+is the same as in release 1.1.
+
+ECO on the rebuilt top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.0 top rebuilt on the 1.2 tile places and stitches its flops
+differently, and the ECO script of release 1.1 needed three changes to stay
+within its bounds, which are unchanged. A chain whose first flop sits
+behind a clock gate may take a new flop at its head, because ``scan_en``
+opens every gate during the shift and the scan check traces clocks through
+gates (only 25 chains start on an ungated flop in the rebuilt top, for 33
+new flops). A new flop's scan enable comes from a 1.0 flop on the same clock
+leaf, and a new flop drives its chain's first flop directly where that lies
+within 40 um, with the scan buffer kept for longer links. Hold repair of the
+new paths may use the kit's largest hold delay cell (HB4xp67), because a
+new flop's scan input missed hold by up to 54 ps at FF, which took six
+buffers in a row.
+
 Sizes and figures
 -----------------
 

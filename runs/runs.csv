@@ -59,3 +59,10 @@ tile-r5,whole sign-off,48.0,0,7.2,0,0,1887.2,12915,release 1.1 run at 381713d fr
 top-r18,whole sign-off,252.9,0,6.1,0,0,1316.0,7776,release 1.1 run at 381713d; the 1.0 top rebuilt unchanged (top-r16); SIGNOFF PASS comparing the record
 eco-4,whole sign-off,251.2,0,6.0,0,0,1351.2,8038,release 1.1 run at 381713d; ECO rebuilt unchanged (eco-3); SIGNOFF PASS comparing the record; own checks and hand-off pass
 flat-4,flat timing,38.6,0,6.2,not run,not run,not applicable,not applicable,release 1.1 run on eco-4 with eight tile-r5 tiles; every mode
+tile-r6a,whole sign-off,49.8,0,7.0,0,0,2094.2,not kept,first release 1.2 RTL (55ae3f1): operand and forward registers split by class; 3.833 mW INT8; placed at 66.6% and rejected by the floorplan check; record not compared
+tile-r6b,power and floorplan,not run,not run,not run,not run,not run,not kept,not kept,scratch copy without the duplicated registers: 4.253/4.639/4.325 mW; placed at 62.2%; rejected
+tile-r6c,power and slack,54.3,0,7.0,not run,not run,not kept,not kept,a443a7e: class gates on M1 M2 A1 and one slice gate; 4.068/4.419/4.196 mW; 61.2%; one gate 11.1 um from its flops
+tile-r6,whole sign-off,54.2,0,8.1,0,0,1942.9,13475,065b578 with the tile's own bench: SIGNOFF PASS with --record; 4.138/4.460/4.241 mW; 61.2%; gates within 1.8 um of their flops
+top-r19,whole sign-off,181.7,0,5.2,0,0,1335.0,8120,1.0 top rebuilt on tile-r6; record written; every check passed but levels (the tile's earlier run without its own bench had failed mutants); 63.32 mW
+eco-5,whole sign-off,180.9,0,5.3,0,0,1371.0,8407,1.1 ECO on top-r19 after eco-5a to eco-5g (power recovery record); 287 cells added; record written; every check passed but levels as top-r19; 63.36 mW
+flat-5,flat timing,44.9,0,5.6,not run,not run,not applicable,not applicable,eco-5 with eight tile-r6 tiles; every mode; setup at SS and hold at FF
