@@ -730,7 +730,8 @@ leaf, and a new flop drives its chain's first flop directly where that lies
 within 40 um, with the scan buffer kept for longer links. Hold repair of the
 new paths may use the kit's largest hold delay cell (HB4xp67), because a
 new flop's scan input missed hold by up to 54 ps at FF, which took six
-buffers in a row.
+buffers in a row. The tile's chains now hold 376 or 377 flops, and the
+unit's 432 or 433 after the ECO.
 
 Sizes and figures
 -----------------

@@ -9,6 +9,10 @@ script. This record gives the power of the tile before and after, where it
 went, what each change saved, the timing and crosstalk figures of every
 level, and what failed on the way.
 
+The release run at commit 3733d5c rebuilt tile-r6, top-r19 and eco-5
+unchanged (Release 1.2 run record), so every figure below holds for the
+release.
+
 Method
 ------
 
@@ -574,6 +578,42 @@ missed by 11 ps at most and took 32 buffers.
      - 1,626
      - 436
      - 552
+
+Finding P1 on a scratch copy
+----------------------------
+
+A scratch copy of the release RTL without the reset term of the slice
+gate's enable (``slice_enable <= input_read || multiply_read``) was
+synthesized and laid out, and sign-off ran its bench and gate-level checks
+on it and on the unchanged RTL (``--only bench,gatesim``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Scratch copy
+     - Release RTL
+   * - Bench on the RTL, 12 runs with the reset runs
+     - pass
+     - pass
+   * - Gate-level, synthesized netlist
+     - all 12 runs fail from random starts 1 and 2; pass from start 3 and
+       from all ones
+     - pass
+   * - Gate-level, routed netlist
+     - all 12 runs fail from random starts 2 and 3; pass from start 1 and
+       from all ones
+     - pass
+
+Every failure is the drain's slice timing assertion right after the first
+reset (``mxu_drain.sv:83: Assertion failed in
+mxu_tb.dut.u_drain.left_slice_timing``): a tile whose read flops and enable
+flop start at 0 keeps its random slice, and the column bus ORs it in. The
+RTL bench starts from zeros and the all-ones start opens the gate, so
+neither shows it. A read in flight at a reset edge is cleared one edge
+later even without the term, so that half of the finding did not show.
+The formal miter of the tile (Mutant survivors record) fails at step 2 on
+the same copy.
 
 What failed on the way
 ----------------------

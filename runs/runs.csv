@@ -66,3 +66,6 @@ tile-r6,whole sign-off,54.2,0,8.1,0,0,1942.9,13475,065b578 with the tile's own b
 top-r19,whole sign-off,181.7,0,5.2,0,0,1335.0,8120,1.0 top rebuilt on tile-r6; record written; every check passed but levels (the tile's earlier run without its own bench had failed mutants); 63.32 mW
 eco-5,whole sign-off,180.9,0,5.3,0,0,1371.0,8407,1.1 ECO on top-r19 after eco-5a to eco-5g (power recovery record); 287 cells added; record written; every check passed but levels as top-r19; 63.36 mW
 flat-5,flat timing,44.9,0,5.6,not run,not run,not applicable,not applicable,eco-5 with eight tile-r6 tiles; every mode; setup at SS and hold at FF
+tile-r7,whole sign-off,54.2,0,8.1,0,0,1942.9,13475,release 1.2 run at 3733d5c from a clean checkout; rebuilds tile-r6 unchanged; SIGNOFF PASS comparing the record
+top-r20,whole sign-off,181.7,0,5.2,0,0,1335.0,8120,release 1.2 run at 3733d5c; the 1.0 top rebuilt on tile-r7 unchanged (top-r19); SIGNOFF PASS comparing the record
+eco-6,whole sign-off,180.9,0,5.3,0,0,1371.0,8407,release 1.2 run at 3733d5c; ECO rebuilt unchanged (eco-5); SIGNOFF PASS comparing the record
