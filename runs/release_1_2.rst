@@ -88,9 +88,9 @@ Sign-off's pending list was empty, and tb/pending was not used.
      - 5,955 and 8,120
      - 6,136 (patched top) and 8,407
    * - Mutants caught, all and control
-     - 26 of 30, 17 of 20 or more
-     - passed
-     - passed
+     - 26 of 30, 17 of 20
+     - 29 of 30, 17 of 20
+     - 29 of 30, 18 of 20
    * - Frozen: cells added, moved, resized, removed; nets rerouted
      -
      -
