@@ -212,7 +212,6 @@ hold-cells-tile: $(TILE_FINAL)/mxu_tile.def
 # Rules that name the results above: the routed unit's BIST and the hand-off views
 include tb/rules.mk
 include flow/handoff/rules.mk
-include flow/eco/rules.mk
 include flow/abstract/rules.mk
 include flow/power/rules.mk
 include flow/crosstalk/rules.mk

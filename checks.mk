@@ -69,7 +69,7 @@ SIGNOFF_RECORD ?=
 signoff-tile: final-tile views-tile equivalence-tile check-scan-tile scan-shift-tile
 	$(SIGNOFF) run signoff/mxu_tile.toml -j $(CI_THREADS) $(SIGNOFF_RECORD)
 
-signoff-top: final-top check-scan-top scan-shift-top clock-report-top
+signoff-top: final-top check-scan-top scan-shift-top clock-report-top clock-source
 	$(SIGNOFF) run signoff/mxu_top.toml -j $(CI_THREADS) $(SIGNOFF_RECORD)
 
 # SLVT share of each routed level
@@ -99,20 +99,37 @@ endef
 reset-cone-top:
 	$(call reset_cone,$(TOP_BUILD),$(RESET_CONE_BUILD))
 
-# Chain and drop tables of the 1.0 top, from the routed layouts and the whole
-# sign-off runs of both levels, kept in the build. The documents show the
-# release 1.1 top's (doc-tables-updates). The drop table fails when the two
-# levels' drops at 1.25 times the workload's power exceed 3% on a rail.
-DOC_TABLES_1_0 := build/doc_tables
-
+# Generated tables and drop maps of the documents: the chain table of the
+# routed top, and the drop tables and maps of the whole sign-off runs of both
+# levels. The drop table fails when the two levels' drops at 1.25 times the
+# workload's power exceed 3% on a rail.
 doc-tables:
-	mkdir -p $(DOC_TABLES_1_0)
+	mkdir -p doc/generated doc/images
 	$(PYTHON) scripts/chain_table.py --top-def $(TOP_FINAL)/mxu_top.def \
 	  --top-record $(TOP_FINAL)/mxu_top_scan_chains.json --tile-record $(TILE_FINAL)/mxu_tile_scan_chains.json \
-	  --rst $(DOC_TABLES_1_0)/chains.rst
+	  --rst doc/generated/chains.rst
 	$(PYTHON) scripts/ir_table.py --tile build/signoff/mxu_tile --top build/signoff/mxu_top \
-	  --rst $(DOC_TABLES_1_0)/ir.rst --tile-map $(DOC_TABLES_1_0)/ir_tile.png --top-map $(DOC_TABLES_1_0)/ir_top.png \
-	  --supply $(DOC_TABLES_1_0)/supply.rst --bumps signoff/mxu_top.bumps.toml
+	  --rst doc/generated/ir.rst --tile-map doc/images/ir_tile.png --top-map doc/images/ir_top.png \
+	  --top-layout $(TOP_FINAL)/mxu_top.def --supply doc/generated/supply.rst --bumps signoff/mxu_top.bumps.toml
+
+# Clock source of the update counter
+# Every u_updates flop must take clk through buffers and inverters only, on
+# two leaf nets at least, so that no gate shared with other logic holds a
+# count back.
+.PHONY: clock-source
+clock-source: final-top
+	$(PYTHON) scripts/clock_source.py --netlist $(TOP_FINAL)/mxu_top.v \
+	  --instances 'u_updates.*' --clock clk --leaves 2
+
+# Wrap-around of UPDATES, in a short run that forces the counter close to
+# 0xFFFFFFFF. The force names the RTL's counter, so this run stays out of the
+# bench that sign-off also runs on netlists.
+.PHONY: bench-wrap
+bench-wrap:
+	mkdir -p build/bench
+	$(call simulate,$(call bench_sources,design.json,.) -Itb -DUPDATES_PRESET,mxu_tb,+test=updates_wrap +period_ns=1.25) \
+	  > build/bench/wrap.log 2>&1 || { tail -5 build/bench/wrap.log; exit 1; }
+	tail -1 build/bench/wrap.log | grep "BENCH PASS"
 
 # Formal checks of the mutants that survived the release 1.0 mutant runs
 .PHONY: survivors
@@ -125,19 +142,17 @@ gate-clusters-tile: final-tile
 	$(PYTHON) scripts/gate_clusters.py --def $(TILE_FINAL)/mxu_tile.def --csv build/gates/mxu_tile.csv
 
 # The project's own checks of what sign-off does not judge
-own-checks: survivors unit-bist doc-tables reset-cone-top bench-four-state check-floorplan-tile check-floorplan-top check-scan-tile check-scan-top \
-  scan-shift-tile scan-shift-top clock-report-top vt-share flat-timing check-abstract-tile gate-clusters-tile
+own-checks: survivors unit-bist doc-tables reset-cone-top bench-four-state bench-wrap check-floorplan-tile check-floorplan-top \
+  check-scan-tile check-scan-top scan-shift-tile scan-shift-top clock-report-top clock-source vt-share flat-timing \
+  check-abstract-tile gate-clusters-tile
 
-# Release 1.2: the re-implemented tile, the 1.0 top rebuilt on it and the
-# ECO top, then the tile's power on the FP8 and BF16 streams, the crosstalk
-# estimate, and the own checks of all levels
+# The tile and the unit, then the tile's power on the FP8 and BF16 streams,
+# the crosstalk estimate, and the own checks of both levels
 signoff: signoff-tile
 	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory signoff-top-updates
 	$(MAKE) --no-print-directory power-workloads
 	$(MAKE) --no-print-directory -k -j 4 crosstalk
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory own-checks-updates
 	$(MAKE) --no-print-directory power-breakdown
 
 # The tile through placement, as CI runs it: equivalence of the synthesized
@@ -155,9 +170,8 @@ ci-tile: place-tile check-placed-tile check-floorplan-tile
 	  $(addprefix --lef ,$(TILE_CELL_LEFS))
 
 # Continuous integration
-ci: test-model bench-four-state signoff-function-top signoff-function-tile ci-tile \
-  signoff-early-tile signoff-early-top eco-source signoff-function-top-updates signoff-early-top-updates \
-  bench-wrap-updates
+ci: test-model bench-four-state bench-wrap signoff-function-top signoff-function-tile ci-tile \
+  signoff-early-tile signoff-early-top
 
 # Flat timing of the unit, with each tile by its routed netlist and extracted
 # wires, one session per mode and corner: setup at SS, hold at FF. It reads

@@ -296,13 +296,13 @@ The ECO added 188 cells of the update counter, nine input inverters, 33
 scan buffers and the repair cells of the new paths in a box of the spine
 beside the register block, and refilled the box. No 1.0 cell moved, changed
 size or went, and the pins and outline are unchanged. 33 chains grew by one
-flop at the head of their top segment. ``make handoff-updates`` writes the
-1.1 views beside the 1.0 ones and compares the two tops. The comparison
-below is generated from them: cells, nets whose wiring changed, chain
-lengths, and the timing of every port arc in the SS Liberty view of each
-release.
-
-.. include:: generated/eco_changes.rst
+flop at the head of their top segment. Releases 1.1 and 1.2 built the 1.1
+views beside the 1.0 ones and compared the two tops (cells, nets whose
+wiring changed, chain lengths, and the timing of every port arc). From
+release 1.3 the update counter is part of the RTL and the ECO stage has
+left the build: the ECO's scripts, its patch and the generated comparison
+stand in the release commits 381713d (1.1) and 3733d5c (1.2), which rebuild
+those releases, and its record stays in runs/ (Release 1.1 ECO record).
 
 Changes in release 1.2
 ----------------------

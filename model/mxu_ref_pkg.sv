@@ -230,4 +230,27 @@ package mxu_ref_pkg;
     return encode_fp32(add(start, term));
   endfunction
 
+  // Registers
+
+  // ID carries the release's minor number in bits 7:4 and COLS in bits 3:0
+  localparam logic [31:0] ID_BASE = 32'h4D580100;
+  localparam int RELEASE_MINOR = 1;
+
+  function automatic logic [31:0] identity(input int cols);
+    return ID_BASE | 32'(RELEASE_MINOR << 4) | 32'(cols);
+  endfunction
+
+  // UPDATE (0) and SET (1) are counted at issue
+  function automatic bit counted(input logic [2:0] cmd);
+    return cmd == 3'd0 || cmd == 3'd1;
+  endfunction
+
+  // UPDATES over one clk cycle. A clear in the cycle of an issue leaves 1,
+  // because the clear acts first.
+  function automatic logic [31:0] updates_step(input logic [31:0] count, input bit clear, input bit issued);
+    if (clear)
+      return 32'(issued);
+    return count + 32'(issued);
+  endfunction
+
 endpackage

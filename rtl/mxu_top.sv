@@ -105,6 +105,7 @@ module mxu_top (
   logic [5:0]             access_address;
   logic [31:0]            access_data;
   logic [31:0]            register_read_data;
+  logic [31:0]            updates_read_data;
   logic                   bist_request;
   logic                   bist_acknowledge;
   logic                   bist_busy;
@@ -551,7 +552,7 @@ module mxu_top (
     .access_write(access_write),
     .access_address(access_address),
     .access_data(access_data),
-    .read_data(register_read_data)
+    .read_data(updates_read_data)
   );
 
   assign reg_ack = register_ack_q && register_early_rst_n;
@@ -570,6 +571,17 @@ module mxu_top (
     .idle(unit_empty),
     .macros_held(bist_select),
     .occupancy(queue_count)
+  );
+
+  mxu_updates u_updates (
+    .clk(clk),
+    .rst_n(main_rst_n),
+    .update_valid(issue_update_valid),
+    .access(access),
+    .access_write(access_write),
+    .access_address(access_address),
+    .read_in(register_read_data),
+    .read_out(updates_read_data)
   );
 
   // TAP and memory BIST

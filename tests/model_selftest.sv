@@ -3,6 +3,17 @@ module model_selftest;
 
   import mxu_ref_pkg::*;
 
+  int register_cases = 0;
+
+  function automatic int register_case(input logic [31:0] result, input logic [31:0] expected,
+                                       input string what);
+    register_cases++;
+    if (result === expected)
+      return 0;
+    $display("register case %s gives %08h, expected %08h", what, result, expected);
+    return 1;
+  endfunction
+
   initial begin
     string path;
     string line;
@@ -89,12 +100,30 @@ module model_selftest;
     end
     $fclose(file);
 
+    // ID and UPDATES
+    failures += register_case(identity(4), 32'h4D580114, "ID with COLS 4");
+    failures += register_case(identity(3), 32'h4D580113, "ID with COLS 3");
+    for (int cmd = 0; cmd < 8; cmd++)
+      failures += register_case(32'(counted(3'(cmd))), 32'(cmd < 2), $sformatf("command %0d counted", cmd));
+    failures += register_case(updates_step(32'd0, 1'b0, 1'b0), 32'd0, "no issue");
+    failures += register_case(updates_step(32'd41, 1'b0, 1'b1), 32'd42, "one issue");
+    failures += register_case(updates_step(32'hFFFFFFFE, 1'b0, 1'b1), 32'hFFFFFFFF, "up to the top");
+    failures += register_case(updates_step(32'hFFFFFFFF, 1'b0, 1'b0), 32'hFFFFFFFF, "held at the top");
+    failures += register_case(updates_step(32'hFFFFFFFF, 1'b0, 1'b1), 32'd0, "wrap");
+    failures += register_case(updates_step(32'h7FFFFFFF, 1'b0, 1'b1), 32'h80000000, "carry into bit 31");
+    failures += register_case(updates_step(32'd41, 1'b1, 1'b0), 32'd0, "clear");
+    failures += register_case(updates_step(32'd41, 1'b1, 1'b1), 32'd1, "clear in the cycle of an issue");
+    failures += register_case(updates_step(updates_step(32'd41, 1'b0, 1'b1), 1'b1, 1'b0), 32'd0,
+                              "issue in the cycle before a clear");
+    failures += register_case(updates_step(updates_step(32'd41, 1'b1, 1'b0), 1'b0, 1'b1), 32'd1,
+                              "issue in the cycle after a clear");
+
     if (cases == 0)
       $display("MODEL FAIL: no cases in %s", path);
     else if (failures != 0)
-      $display("MODEL FAIL: %0d of %0d cases", failures, cases);
+      $display("MODEL FAIL: %0d of %0d cases", failures, cases + register_cases);
     else
-      $display("MODEL PASS: %0d cases", cases);
+      $display("MODEL PASS: %0d cell cases, %0d register cases", cases, register_cases);
     if (cases == 0 || failures != 0)
       $fatal(1);
     $finish;

@@ -1,6 +1,6 @@
-# Crosstalk estimate from the wires of whole sign-off runs, at the tile, both tops and flat
+# Crosstalk estimate from the wires of whole sign-off runs, at the tile, the top and flat
 
-.PHONY: crosstalk crosstalk-tile crosstalk-top crosstalk-top-updates crosstalk-flat
+.PHONY: crosstalk crosstalk-tile crosstalk-top crosstalk-flat
 
 # Each level is timed in one session per mode, corner and coupling factor:
 # setup at SS with the coupling grounded at 1 and 2 times its extracted value,
@@ -16,7 +16,6 @@ CROSSTALK_BUILD ?= build/crosstalk
 CROSSTALK_THREADS ?= 1
 CROSSTALK_TILE_SIGNOFF ?= build/signoff/mxu_tile
 CROSSTALK_TOP_SIGNOFF ?= build/signoff/mxu_top
-CROSSTALK_UPDATES_SIGNOFF ?= build/signoff/mxu_top_updates
 CROSSTALK_TILE_SDC ?= flow/constraints/mxu_tile.sdc
 CROSSTALK_TOP_SDC ?= flow/constraints/mxu_top.sdc
 CROSSTALK_SRAM_LIB ?= $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
@@ -63,12 +62,10 @@ crosstalk_order = $(foreach mode,$(2),$(eval $(1)/$(mode)_SS_2.status: $(1)/$(mo
 # Levels
 CROSSTALK_TILE_RUNS := $(call crosstalk_runs,$(CROSSTALK_BUILD)/tile,$(CROSSTALK_TILE_MODES))
 CROSSTALK_TOP_RUNS := $(call crosstalk_runs,$(CROSSTALK_BUILD)/top,$(CROSSTALK_TOP_MODES))
-CROSSTALK_UPDATES_RUNS := $(call crosstalk_runs,$(CROSSTALK_BUILD)/top_updates,$(CROSSTALK_TOP_MODES))
 CROSSTALK_FLAT_RUNS := $(call crosstalk_runs,$(CROSSTALK_BUILD)/flat,$(CROSSTALK_TOP_MODES))
 
 $(call crosstalk_order,$(CROSSTALK_BUILD)/tile,$(CROSSTALK_TILE_MODES))
 $(call crosstalk_order,$(CROSSTALK_BUILD)/top,$(CROSSTALK_TOP_MODES))
-$(call crosstalk_order,$(CROSSTALK_BUILD)/top_updates,$(CROSSTALK_TOP_MODES))
 $(call crosstalk_order,$(CROSSTALK_BUILD)/flat,$(CROSSTALK_TOP_MODES))
 
 $(CROSSTALK_BUILD)/tile/%.status: FORCE
@@ -77,17 +74,13 @@ $(CROSSTALK_BUILD)/tile/%.status: FORCE
 $(CROSSTALK_BUILD)/top/%.status: FORCE
 	$(call crosstalk_section,top,$(CROSSTALK_TOP_SIGNOFF),$(CROSSTALK_TOP_SDC),$(crosstalk_view_libs))
 
-$(CROSSTALK_BUILD)/top_updates/%.status: FORCE
-	$(call crosstalk_section,top_updates,$(CROSSTALK_UPDATES_SIGNOFF),$(CROSSTALK_TOP_SDC),$(crosstalk_view_libs))
-
-# The ECO top with each of its eight tiles by the tile's netlist and wires
+# The top with each of its eight tiles by the tile's netlist and wires
 $(CROSSTALK_BUILD)/flat/%.status: FORCE
-	$(call crosstalk_section,flat,$(CROSSTALK_UPDATES_SIGNOFF),$(CROSSTALK_TOP_SDC),$(CROSSTALK_SRAM_LIB),$(CROSSTALK_TILE_SIGNOFF))
+	$(call crosstalk_section,flat,$(CROSSTALK_TOP_SIGNOFF),$(CROSSTALK_TOP_SDC),$(CROSSTALK_SRAM_LIB),$(CROSSTALK_TILE_SIGNOFF))
 
 # Tables
 crosstalk_level_tile = tile $(CROSSTALK_BUILD)/tile "$(CROSSTALK_TILE_MODES)" $(CROSSTALK_TILE_SIGNOFF)
 crosstalk_level_top = top $(CROSSTALK_BUILD)/top "$(CROSSTALK_TOP_MODES)" $(CROSSTALK_TOP_SIGNOFF)
-crosstalk_level_updates = top_updates $(CROSSTALK_BUILD)/top_updates "$(CROSSTALK_TOP_MODES)" $(CROSSTALK_UPDATES_SIGNOFF)
 crosstalk_level_flat = flat $(CROSSTALK_BUILD)/flat "$(CROSSTALK_TOP_MODES)" -
 
 crosstalk-tile: $(CROSSTALK_TILE_RUNS)
@@ -96,12 +89,9 @@ crosstalk-tile: $(CROSSTALK_TILE_RUNS)
 crosstalk-top: $(CROSSTALK_TOP_RUNS)
 	$(PYTHON) scripts/crosstalk_table.py --listed $(CROSSTALK_LISTED) --out $(CROSSTALK_BUILD)/top --level $(crosstalk_level_top)
 
-crosstalk-top-updates: $(CROSSTALK_UPDATES_RUNS)
-	$(PYTHON) scripts/crosstalk_table.py --listed $(CROSSTALK_LISTED) --out $(CROSSTALK_BUILD)/top_updates --level $(crosstalk_level_updates)
-
 crosstalk-flat: $(CROSSTALK_FLAT_RUNS)
 	$(PYTHON) scripts/crosstalk_table.py --listed $(CROSSTALK_LISTED) --out $(CROSSTALK_BUILD)/flat --level $(crosstalk_level_flat)
 
-crosstalk: $(CROSSTALK_TILE_RUNS) $(CROSSTALK_TOP_RUNS) $(CROSSTALK_UPDATES_RUNS) $(CROSSTALK_FLAT_RUNS)
+crosstalk: $(CROSSTALK_TILE_RUNS) $(CROSSTALK_TOP_RUNS) $(CROSSTALK_FLAT_RUNS)
 	$(PYTHON) scripts/crosstalk_table.py --listed $(CROSSTALK_LISTED) --out $(CROSSTALK_BUILD) --level $(crosstalk_level_tile) \
-	  --level $(crosstalk_level_top) --level $(crosstalk_level_updates) --level $(crosstalk_level_flat)
+	  --level $(crosstalk_level_top) --level $(crosstalk_level_flat)

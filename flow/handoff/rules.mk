@@ -1,6 +1,6 @@
 # Hand-off views of both levels, included by the Makefile
 
-.PHONY: handoff check-handoff handoff-updates check-handoff-updates eco-changes
+.PHONY: handoff check-handoff
 
 STA ?= sta
 HANDOFF := build/handoff
@@ -134,52 +134,3 @@ endef
 
 $(HANDOFF)/manifest.tsv: $(HANDOFF_CHECKS)/passed
 	$(call manifest,$(HANDOFF),$(HANDOFF_FILES))
-
-# Release 1.1
-# The ECO top goes in a folder of its own, read back with the 1.0 tile's
-# views, which 1.1 leaves as they are
-HANDOFF_ECO := $(HANDOFF)/mxu_top_updates
-HANDOFF_ECO_CHECKS := build/handoff_checks_updates
-HANDOFF_ECO_FINAL := build/mxu_top_updates/final
-HANDOFF_ECO_FILES := $(addprefix $(HANDOFF_ECO)/mxu_top,.odb .def .gds .v .spef .lef \
-  $(HANDOFF_CORNERS:%=_%.lib) _func.sdc _mbist.sdc _shift.sdc _scan_chains.csv)
-
-handoff-updates: $(HANDOFF_ECO)/manifest.tsv doc/generated/eco_changes.rst
-
-$(addprefix $(HANDOFF_ECO)/mxu_top,.odb .def .gds .v .spef): $(HANDOFF_ECO_FINAL)/mxu_top.def
-	mkdir -p $(@D)
-	cp $(HANDOFF_ECO_FINAL)/$(@F) $@
-
-$(eval $(call handoff_top,$(HANDOFF_ECO),$(HANDOFF_ECO_CHECKS),$(HANDOFF_ECO_FINAL)))
-
-check-handoff-updates: $(HANDOFF_ECO_CHECKS)/passed
-
-$(HANDOFF_ECO_CHECKS)/passed: $(HANDOFF_ECO_FILES) $(HANDOFF_TILE)/mxu_tile.lef \
-  $(HANDOFF_CORNERS:%=$(HANDOFF_TILE)/mxu_tile_%.lib) $(HANDOFF_CORNERS:%=$(HANDOFF_ECO_CHECKS)/mxu_top_view_%.sdc) \
-  $(HANDOFF_CHECK_SCRIPTS)
-	rm -f $@
-	$(PYTHON) scripts/check_views.py --handoff $(HANDOFF) --top-folder $(notdir $(HANDOFF_ECO)) --levels mxu_top \
-	  --work $(HANDOFF_ECO_CHECKS) --views $(HANDOFF_ECO_CHECKS) \
-	  --platform $(PLATFORM_DIR) --sram-lib $(TOP_SRAM_LIB) --sram-lef $(TOP_SRAM_LEF) \
-	  --chain-record $(HANDOFF_ECO_FINAL)/mxu_top_scan_chains.json --driver $(HANDOFF_DRIVER) \
-	  --optimism $(HANDOFF_OPTIMISM) --pessimism $(HANDOFF_PESSIMISM) \
-	  --sta $(STA) --openroad $(OPENROAD) --threads $(HANDOFF_THREADS)
-	touch $@
-
-$(HANDOFF_ECO)/manifest.tsv: $(HANDOFF_ECO_CHECKS)/passed
-	$(call manifest,$(HANDOFF_ECO),$(HANDOFF_ECO_FILES))
-
-# Changes from the 1.0 top, for the integration notes
-eco-changes: doc/generated/eco_changes.rst
-
-doc/generated/eco_changes.rst: scripts/eco_changes.py $(HANDOFF_TOP)/mxu_top.def $(HANDOFF_ECO)/mxu_top.def \
-  $(HANDOFF_TOP)/mxu_top_slow.lib $(HANDOFF_ECO)/mxu_top_slow.lib
-	mkdir -p $(@D) $(HANDOFF_ECO_CHECKS)
-	$(PYTHON) scripts/eco_changes.py \
-	  --before-def $(HANDOFF_TOP)/mxu_top.def --after-def $(HANDOFF_ECO)/mxu_top.def \
-	  --before-chains $(TOP_FINAL)/mxu_top_scan_chains.json --after-chains $(HANDOFF_ECO_FINAL)/mxu_top_scan_chains.json \
-	  --before-lib $(HANDOFF_TOP)/mxu_top_slow.lib --after-lib $(HANDOFF_ECO)/mxu_top_slow.lib \
-	  --rst $@ --details $(HANDOFF_ECO_CHECKS)/changes
-
-# make handoff writes the 1.1 views too
-handoff: handoff-updates

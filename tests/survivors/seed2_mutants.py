@@ -115,7 +115,7 @@ def main():
                              "multiply and pair stages beside the originals")
     parser.add_argument("number", type=int, choices=sorted(MUTATIONS))
     parser.add_argument("output", type=pathlib.Path)
-    parser.add_argument("--rtl", type=pathlib.Path, default=pathlib.Path("build/mxu_top_updates/src/rtl"))
+    parser.add_argument("--rtl", type=pathlib.Path, default=pathlib.Path("rtl"))
     args = parser.parse_args()
 
     if args.form == "tree":

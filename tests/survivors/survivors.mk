@@ -112,9 +112,8 @@ survivor-bench:
 	cd $(TREE) && $(call simulate,$(shell cd $(TREE) && $(PYTHON) -c "import json; d = json.load(open('design.json')); \
 	  print(' '.join(d['files'] + d['bench']['files']))") macros/fakeregfile_64x64.sv $(wildcard $(TREE)/tb/cells/*.sv) -Itb,mxu_tb,$(RUN) +period_ns=1.25)
 
-# Second draw (seed 2), on the patched release 1.1 sources that make
-# eco-source writes
-SEED2_RTL ?= build/mxu_top_updates/src/rtl
+# Second draw (seed 2), on the sources with the update counter
+SEED2_RTL ?= rtl
 SEED2_BUILD := $(SURVIVORS_BUILD)/seed2
 SEED2_PROOFS := pair_seed2_12 queue_reads tile_inputs
 SEED2_TOP_CUT := mxu_tile mxu_drain mxu_register_port mxu_registers mxu_updates mxu_tap mxu_reset_sync
@@ -125,7 +124,7 @@ SEED2_STAGES := mxu_cell_multiply mxu_cell_pair mxu_cell_align mxu_cell_round
 survivors: $(SEED2_PROOFS)
 
 $(SEED2_BUILD)/rtl_plain/stamp: $(SURVIVORS)/strip_assertions.py FORCE
-	test -f $(SEED2_RTL)/mxu_updates.sv || { echo "$(SEED2_RTL) holds no patched sources: make eco-source"; exit 1; }
+	test -f $(SEED2_RTL)/mxu_updates.sv || { echo "$(SEED2_RTL) holds no update counter"; exit 1; }
 	$(PYTHON) $(SURVIVORS)/strip_assertions.py $(dir $@) $(SEED2_RTL)/*.sv
 	touch $@
 
