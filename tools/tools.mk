@@ -11,7 +11,6 @@ export OPENROAD_EXE := $(PNR_EXE)
 # The top's hooks source the router's own settings from here
 export ROUTER_SETTINGS_TCL := $(CURDIR)/tools/router_settings.tcl
 export ROUTED_REPAIR_TCL := $(CURDIR)/tools/routed_repair.tcl
-export ECO_REPAIR_TCL := $(CURDIR)/tools/eco_repair.tcl
 
 # Synthesis of one level into the folder OUT, with its stages and reference:
 # $(call synthesize,TOP,OUT,SDC,SOURCES[,BLACKBOXES[,MACRO_LIBS]])
