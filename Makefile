@@ -3,6 +3,12 @@
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS := 8
+
+# Grade
+# One database serves both grades, so the layout is built for the faster:
+# clk at 1111 ps (900 MHz). The 800 MHz levels time it at 1250 ps, and every
+# recipe that reads the SDC at another period sets CLK_PERIOD_PS itself.
+export CLK_PERIOD_PS := 1111
 PYTHON ?= python3
 OPENROAD ?= openroad
 

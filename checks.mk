@@ -54,6 +54,18 @@ signoff-function-tile:
 	$(SIGNOFF) run signoff/mxu_tile.toml -j $(CI_THREADS) --only lock,design \
 	  --out build/signoff/mxu_tile.function
 
+# The 900 MHz grade's descriptions and its bench at 1.111 ns
+.PHONY: signoff-function-900 check-designs
+signoff-function-900: check-designs
+	$(SIGNOFF) run signoff/mxu_top_900.toml -j $(CI_THREADS) --only lock,design,bench \
+	  --out build/signoff/mxu_top_900.function
+	$(SIGNOFF) run signoff/mxu_tile_900.toml -j $(CI_THREADS) --only lock,design \
+	  --out build/signoff/mxu_tile_900.function
+
+# The tile's and the 900 MHz descriptions follow design.json
+check-designs:
+	$(PYTHON) scripts/design_grades.py --check
+
 signoff-early-tile: place-tile
 	$(SIGNOFF) run signoff/mxu_tile.toml -j $(CI_THREADS) --early $(TILE_RESULTS)/3_place.def \
 	  --out build/signoff/mxu_tile.early
@@ -63,14 +75,21 @@ signoff-early-top: views-tile synth-top
 	  --out build/signoff/mxu_top.early
 
 # A whole run compares its figures with runs/signoff.csv. A development run
-# that is to replace them passes SIGNOFF_RECORD=--record.
+# that is to replace them passes SIGNOFF_RECORD=--record. Release runs judge
+# the release bars (SIGNOFF_RELEASE=--release), where extra benches don't
+# count and nothing may be open.
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?= --release
 
+# Each level at both grades, on the one database: the 900 MHz top's tile
+# macro names the tile's 900 MHz run
 signoff-tile: final-tile views-tile equivalence-tile check-scan-tile scan-shift-tile
-	$(SIGNOFF) run signoff/mxu_tile.toml -j $(CI_THREADS) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/mxu_tile.toml -j $(CI_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/mxu_tile_900.toml -j $(CI_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
 
 signoff-top: final-top check-scan-top scan-shift-top clock-report-top clock-source
-	$(SIGNOFF) run signoff/mxu_top.toml -j $(CI_THREADS) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/mxu_top.toml -j $(CI_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/mxu_top_900.toml -j $(CI_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
 
 # SLVT share of each routed level
 vt-share: final-tile final-top
@@ -144,10 +163,10 @@ gate-clusters-tile: final-tile
 # The project's own checks of what sign-off does not judge
 own-checks: survivors unit-bist doc-tables reset-cone-top bench-four-state bench-wrap check-floorplan-tile check-floorplan-top \
   check-scan-tile check-scan-top scan-shift-tile scan-shift-top clock-report-top clock-source vt-share flat-timing \
-  check-abstract-tile gate-clusters-tile
+  check-abstract-tile gate-clusters-tile grade-power
 
-# The tile and the unit, then the tile's power on the FP8 and BF16 streams,
-# the crosstalk estimate, and the own checks of both levels
+# The tile and the unit at both grades, then the tile's power on the FP8 and
+# BF16 streams, the crosstalk estimate, and the own checks of both levels
 signoff: signoff-tile
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory power-workloads
@@ -170,8 +189,8 @@ ci-tile: place-tile check-placed-tile check-floorplan-tile
 	  $(addprefix --lef ,$(TILE_CELL_LEFS))
 
 # Continuous integration
-ci: test-model bench-four-state bench-wrap signoff-function-top signoff-function-tile ci-tile \
-  signoff-early-tile signoff-early-top
+ci: test-model bench-four-state bench-wrap check-designs signoff-function-top signoff-function-tile \
+  signoff-function-900 ci-tile signoff-early-tile signoff-early-top
 
 # Flat timing of the unit, with each tile by its routed netlist and extracted
 # wires, one session per mode and corner: setup at SS, hold at FF. It reads
@@ -211,21 +230,53 @@ define flat_report
 	exit $$failed
 endef
 
-# $(call flat_section,FOLDER,TOP_NETLIST,TOP_SPEF) times the mode and corner
-# that the target's stem names
+# $(call flat_section,FOLDER,TOP_NETLIST,TOP_SPEF,PERIOD_PS) times the mode
+# and corner that the target's stem names, at the grade's clk period
 define flat_section
 	mkdir -p $(@D)
 	rm -f $(1)/$*.txt
 	SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) \
 	FLAT_TOP_NETLIST=$(2) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	FLAT_TOP_SPEF=$(3) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) FLAT_SDC=$(FLAT_SDC) \
-	FLAT_SECTION=$(1)/$*.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLAT_SECTION=$(1)/$*.txt PLATFORM_DIR=$(PLATFORM_DIR) CLK_PERIOD_PS=$(4) \
 	  $(STA) -exit -no_init -no_splash -threads $(FLAT_THREADS) scripts/flat_timing.tcl \
 	  > $(1)/$*.log 2>&1; echo $$? > $@
 endef
 
-flat-timing: $(addsuffix .status,$(call flat_sections,$(FLAT_BUILD)))
-	$(call flat_report,$(FLAT_BUILD))
+# Both grades time the one database, each at its own clk period
+.PHONY: flat-timing-800 flat-timing-900
+flat-timing: flat-timing-800 flat-timing-900
 
-$(FLAT_BUILD)/%.status: FORCE
-	$(call flat_section,$(FLAT_BUILD),$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF))
+flat-timing-800: $(addsuffix .status,$(call flat_sections,$(FLAT_BUILD)/800))
+	$(call flat_report,$(FLAT_BUILD)/800)
+
+flat-timing-900: $(addsuffix .status,$(call flat_sections,$(FLAT_BUILD)/900))
+	$(call flat_report,$(FLAT_BUILD)/900)
+
+$(FLAT_BUILD)/800/%.status: FORCE
+	$(call flat_section,$(FLAT_BUILD)/800,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),1250)
+
+$(FLAT_BUILD)/900/%.status: FORCE
+	$(call flat_section,$(FLAT_BUILD)/900,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),1111)
+
+# Setup slack by pipeline stage at SS, in func, at the grade of CLK_PERIOD_PS:
+# each level placed (ideal clocks, estimated wires) and routed (built tree,
+# extracted wires)
+.PHONY: stage-slack
+STAGE_BUILD := build/stage_slack
+
+# $(call stage_slack,LEVEL,DB,SPEF,LIBS,NAME)
+define stage_slack
+	mkdir -p $(STAGE_BUILD)
+	STAGE_LEVEL=$(1) STAGE_DB=$(2) $(if $(3),STAGE_SPEF=$(3) STAGE_PROPAGATED=1) STAGE_LIBS="$(4)" \
+	STAGE_SDC=flow/constraints/mxu_$(1).sdc SIGNOFF_MODE=func STAGE_CSV=$(STAGE_BUILD)/$(5).csv \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) -exit -threads $(THREADS) scripts/stage_slack.tcl \
+	  > $(STAGE_BUILD)/$(5).log 2>&1 || { tail -5 $(STAGE_BUILD)/$(5).log; exit 1; }
+	sed -n '/^Stage slack/,$$p' $(STAGE_BUILD)/$(5).log | sort -k3 -n | head -12
+endef
+
+stage-slack:
+	$(call stage_slack,tile,$(TILE_RESULTS)/3_place.odb,,,tile_place_$(CLK_PERIOD_PS))
+	$(call stage_slack,tile,$(TILE_FINAL)/mxu_tile.odb,$(TILE_FINAL)/mxu_tile.spef,,tile_final_$(CLK_PERIOD_PS))
+	$(call stage_slack,top,$(TOP_RESULTS)/3_place.odb,,$(TOP_SRAM_LIB) $(TOP_TILE_VIEWS)/mxu_tile_slow.lib,top_place_$(CLK_PERIOD_PS))
+	$(call stage_slack,top,$(TOP_FINAL)/mxu_top.odb,$(TOP_FINAL)/mxu_top.spef,$(TOP_SRAM_LIB) $(TOP_TILE_VIEWS)/mxu_tile_slow.lib,top_final_$(CLK_PERIOD_PS))

@@ -39,6 +39,7 @@
       "rtl/mxu_spine_copy.sv",
       "rtl/mxu_drain.sv",
       "rtl/mxu_registers.sv",
+      "rtl/mxu_updates.sv",
       "rtl/mxu_register_port.sv",
       "rtl/mxu_tap.sv",
       "rtl/mxu_bist.sv",
@@ -46,6 +47,7 @@
       "macros/fakeregfile_64x64.sv",
       "model/mxu_ref_pkg.sv",
       "tb/mxu_tb_stimulus_pkg.sv",
+      "tb/mxu_tb_updates_pkg.sv",
       "tb/mxu_tb.sv"
     ],
     "inc": [
@@ -61,13 +63,13 @@
       "+test=fp8",
       "+test=bf16",
       "+test=hazards+arith",
-      "+test=reserved",
-      "+test=regport",
+      "+test=reserved+updates_clear",
+      "+test=regport+updates",
       "+test=bist",
       "+test=bist_fault+scan_mode +sram_fault=2:58:41:0",
-      "+test=reset_main",
-      "+test=reset_reg",
-      "+test=reset_tap",
+      "+test=reset_main+updates_reset_main",
+      "+test=reset_reg+updates_reset_reg",
+      "+test=reset_tap+updates_reset_tap",
       "+test=random +seed=1"
     ]
   },

@@ -1,4 +1,8 @@
 # Clock insertion and skew at the port registers of the top, at one corner
+#
+# With CLOCK_SPREAD_MAX_PS, the clk port registers must lie within that of
+# their mean; with CLOCK_READY_MAX_PS, op_ready's registers (the link_ready
+# group) must be clocked no later than that. Either miss fails the run.
 
 set corner $::env(CLOCK_CORNER)
 set process [dict get {slow SS typical TT fast FF} $corner]
@@ -38,6 +42,7 @@ set groups {
 puts "Port registers at $corner (ps)"
 puts [format "%-24s %-8s %6s %8s %8s %8s %8s" group clock count min mean max "from mean"]
 set failed 0
+set bounds_failed 0
 set all_ports {}
 dict for {group sides} $groups {
   set clock_pins {}
@@ -89,6 +94,9 @@ dict for {group sides} $groups {
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / double($count)}]
     set spread [expr {max($high - $mean, $mean - $low)}]
     set label [expr {$kind eq "gates" ? "$group (gates)" : $group}]
+    if {$group eq "link_ready" && $kind eq "registers"} {
+      set ready_latest $high
+    }
     puts [format "%-24s %-8s %6d %8.1f %8.1f %8.1f %8.1f" $label $clock $count $low $mean $high $spread]
   }
 }
@@ -101,6 +109,25 @@ dict for {clock arrivals} $all_ports {
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / double($count)}]
   set spread [expr {max($high - $mean, $mean - $low)}]
   puts [format "%-24s %-8s %6d %8.1f %8.1f %8.1f %8.1f" "all port registers" $clock $count $low $mean $high $spread]
+  if {$clock eq "clk" && [info exists ::env(CLOCK_SPREAD_MAX_PS)]} {
+    if {$spread > $::env(CLOCK_SPREAD_MAX_PS)} {
+      puts [format "FAIL clk port registers within %.1f ps of their mean, at most %s" $spread $::env(CLOCK_SPREAD_MAX_PS)]
+      incr bounds_failed
+    } else {
+      puts [format "PASS clk port registers within %.1f ps of their mean, at most %s" $spread $::env(CLOCK_SPREAD_MAX_PS)]
+    }
+  }
+}
+if {[info exists ::env(CLOCK_READY_MAX_PS)]} {
+  if {![info exists ready_latest]} {
+    puts "FAIL no register found for op_ready"
+    incr bounds_failed
+  } elseif {$ready_latest > $::env(CLOCK_READY_MAX_PS)} {
+    puts [format "FAIL op_ready's registers clocked at up to %.1f ps, at most %s" $ready_latest $::env(CLOCK_READY_MAX_PS)]
+    incr bounds_failed
+  } else {
+    puts [format "PASS op_ready's registers clocked at up to %.1f ps, at most %s" $ready_latest $::env(CLOCK_READY_MAX_PS)]
+  }
 }
 
 # Tile and SRAM clock pins, whose own insertion delay comes on top
@@ -143,4 +170,7 @@ foreach macro [get_cells -filter "ref_name == fakeregfile_64x64" *] {
 
 if {$failed} {
   error "$failed groups without registers or clock pins"
+}
+if {$bounds_failed} {
+  error "$bounds_failed clock bounds missed"
 }

@@ -51,7 +51,8 @@ if {[info exists ::env(STAGE_SPEF)]} {
   estimate_parasitics -placement
 }
 
-# Stage groups: glob patterns on register instance names, first match wins
+# Stage groups: glob patterns on the names of registers, clock gates and
+# macros, first match wins
 if {$level eq "tile"} {
   set groups {
     input {input_*}
@@ -66,13 +67,13 @@ if {$level eq "tile"} {
   set groups {
     link {u_link.*}
     queue {u_queue.*}
-    spine {u_spine*}
+    issue {u_issue.*}
+    spine {spine_* u_spine*}
     drain {u_drain.*}
     registers {u_register_port.* u_registers.* u_updates.*}
-    test {u_tap.* u_bist.*}
-    reset {u_reset* u_sync*}
-    tiles {u_tile*}
-    sram {u_ram*}
+    test {u_tap.* u_bist.* scan_lockup_*}
+    reset {u_reset*}
+    tiles {u_tile_*}
   }
 } else {
   fail "unknown level $level"
@@ -81,7 +82,7 @@ if {$level eq "tile"} {
 set registers [all_registers -cells]
 foreach cell [get_cells *] {
   set master [get_lib_cells -of_objects $cell]
-  if {$master ne "" && [get_property $master is_macro]} {
+  if {$master ne "" && ([get_property $master is_macro] || [get_property $master is_clock_gate])} {
     lappend registers $cell
   }
 }
@@ -118,7 +119,12 @@ dict for {group cells} $members {
   dict set starts $group $cells
   dict set ends $group $cells
 }
-set clock_ports [get_ports [get_property [all_clocks] sources]]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports $source
+  }
+}
 set inputs {}
 foreach port [all_inputs] {
   if {[lsearch -exact $clock_ports $port] < 0} {

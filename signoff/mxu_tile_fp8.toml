@@ -1,10 +1,10 @@
-# mxu_tile power on the bench's FP8 stream
-include = "signoff/mxu_tile.toml"
+# mxu_tile power on the bench's FP8 stream, 800 MHz grade
+include = ["signoff/mxu_tile.limits.toml", "signoff/mxu_tile.common.toml", "signoff/mxu_tile.grade800.toml"]
 
 [power]
 workload = "test=fp8"
 
-# Release 1.2: 10% below release 1.1's 5.200 mW on the same stream
+# At most 5% above release 1.2's 4.460 mW on the same stream
 [[goal]]
 figure = "power_mw"
-max = 4.680
+max = 4.68

@@ -11,8 +11,23 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode flow
 }
 
+# Grade
+# CLK_PERIOD_PS is clk's period in func and mbist: 1250 for the 800 MHz grade,
+# 1111 for the 900 MHz grade, which the layout is built for. Scan shift stays
+# at 10 ns in both.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+} elseif {[info exists ::CLK_PERIOD_PS]} {
+  set clk_period $::CLK_PERIOD_PS
+} else {
+  error "CLK_PERIOD_PS is not set: 1250 or 1111"
+}
+if {$clk_period != 1250 && $clk_period != 1111} {
+  error "CLK_PERIOD_PS is $clk_period: 1250 or 1111"
+}
+
 # Clock
-set period [expr {$mode eq "shift" ? 10000 : 1250}]
+set period [expr {$mode eq "shift" ? 10000 : $clk_period}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]

@@ -12,10 +12,25 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 set shift [expr {$mode eq "shift"}]
 
+# Grade
+# CLK_PERIOD_PS is clk's period in func and mbist: 1250 for the 800 MHz grade,
+# 1111 for the 900 MHz grade, which the layout is built for. Scan shift stays
+# at 10 ns in both.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+} elseif {[info exists ::CLK_PERIOD_PS]} {
+  set clk_period $::CLK_PERIOD_PS
+} else {
+  error "CLK_PERIOD_PS is not set: 1250 or 1111"
+}
+if {$clk_period != 1250 && $clk_period != 1111} {
+  error "CLK_PERIOD_PS is $clk_period: 1250 or 1111"
+}
+
 # Clocks
 # In shift the tester drives clk and reg_clk from one source, so the two are
 # timed as one synchronous pair there.
-set period [expr {$shift ? 10000 : 1250}]
+set period [expr {$shift ? 10000 : $clk_period}]
 create_clock -name clk -period $period [get_ports clk]
 create_clock -name reg_clk -period [expr {$shift ? 10000 : 5000}] [get_ports reg_clk]
 create_clock -name tck -period 40000 [get_ports tck]
@@ -99,11 +114,11 @@ set_output_delay {*}$outside -min 0 [get_ports tdo]
 # Resets
 # rst_n asserts at once and is bounded to one clk period, to its synchronizer
 # and through the synchronizer's clear to op_ready and drain_valid.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1250
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 # reg_rst_n likewise, to one reg_clk period and to reg_ack
 set_max_delay -ignore_clock_latency -from [get_ports reg_rst_n] 5000
 # trst_n resets the TAP at once and enters a clk synchronizer for the BIST
-set_max_delay -ignore_clock_latency -from [get_ports trst_n] 1250
+set_max_delay -ignore_clock_latency -from [get_ports trst_n] $clk_period
 # The release of every reset port is synchronized, so none has a hold check
 set_false_path -hold -from [get_ports {rst_n reg_rst_n trst_n}]
 
@@ -112,11 +127,11 @@ if {!$shift} {
   # Register port: the request crosses in a two-flop synchronizer, and the
   # address and data are held still until the clk side has taken them. One
   # clk period bounds the skew between the bits.
-  set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 1250
+  set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] $clk_period
   # Asynchronous crossing, bounded above
   set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
   # The acknowledge and the read data go back to reg_clk in the same way
-  set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 1250
+  set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] $clk_period
   # Asynchronous crossing, bounded above
   set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 }
@@ -139,10 +154,10 @@ if {$shift} {
 }
 # The BIST request crosses from tck in a two-flop synchronizer, as a level
 # held until the acknowledge returns
-set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] 1250
+set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] $clk_period
 # Asynchronous crossing, bounded above
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 # The acknowledge and the BIST status go back to tck in the same way
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] 1250
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck] $clk_period
 # Asynchronous crossing, bounded above
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

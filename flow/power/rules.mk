@@ -22,3 +22,11 @@ power-breakdown:
 	$(call power_tables,workload,mxu_tile)
 	$(call power_tables,fp8,mxu_tile_fp8)
 	$(call power_tables,bf16,mxu_tile_bf16)
+
+# The 900 MHz power of each level against its 800 MHz power on the same
+# database: about 1.125 times, the macros' configured 4 mW each aside, which
+# shows that the 900 MHz runs took their activity at their own clock
+.PHONY: grade-power
+grade-power:
+	$(PYTHON) scripts/grade_power.py --pair tile build/signoff/mxu_tile build/signoff/mxu_tile_900 \
+	  --pair top build/signoff/mxu_top build/signoff/mxu_top_900 --fixed-mw top 12

@@ -72,6 +72,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export CTS_SKEW_TCL = $(PROJECT_DIR)/tools/cts_skew.tcl
 export CTS_MAX_SKEW = 25
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
+# op_ready's registers at the early end of the port registers' spread, and
+# 10 ps inside the 280 ps ceiling that the check before routing holds
+export READY_LEAD_PS = 45
+export READY_CEILING_PS = 270
 export SCAN_RESTITCH_TCL = $(PROJECT_DIR)/flow/scan/restitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The flow drops SDC_FILE before the tree step, so the hook reads it by a name of its own

@@ -6,16 +6,18 @@ set lead 40.0
 set reach [ord::microns_to_dbu 40.0]
 set block [ord::get_db_block]
 
-# Link clock gate on an earlier tree net
-# The operand ports' registers sit behind the link's clock gate, whose leaf
-# came 21 ps after the mean register arrival that the port budgets count
-# from. With the budgets' zero hold, each port bit then took three or four
-# hold buffers. The gate takes its clock from the tree net within 60 um
-# that brings its registers nearest 25 ps ahead of the mean at the fast
-# corner, since routing puts them 5 to 20 ps later than this estimate. A
-# hold check takes the mean early and the registers late, so their arrival
-# is scaled by the ratio of the late to the early derate. This comes before
-# the SRAMs' clock buffers, which lead the link's registers.
+# Link clock gate and op_ready's registers on the tree
+# Both grades hold the port registers' clock within 55.6 ps of their mean
+# (5% of 1.111 ns). The operand ports' registers sit behind the link's clock
+# gate, and the gate takes its clock from the tree net within 60 um that
+# brings its registers nearest the tree's own target, the mean arrival of
+# every clk register, at the slow corner. The gate is not moved earlier than
+# that, because its enable path from op_valid is short of time at 1.111 ns.
+# op_ready leaves 1.111 - 0.68 ns less the uncertainty, and its registers'
+# clock must stay near 280 ps for clock-to-output, gate, wire and OCV. Its
+# register and the reset flop that gates it are each hung on the tree net
+# that brings them nearest the early end of the port registers' spread,
+# READY_LEAD_PS ahead of their mean, and no later than READY_CEILING_PS.
 proc register_clock_pins {net} {
   set pins {}
   foreach sink [$net getITerms] {
@@ -38,56 +40,121 @@ proc register_clock_pins {net} {
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_min_rise]}]
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$total / [llength $pins]}]
+}
+
+# Buffer outputs of the clk tree within reach of a point, the SRAMs' aside
+proc tree_nets_near {block x y reach} {
+  set found {}
+  set nets [list [[[$block findBTerm clk] getNet] getName]]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set nets [lassign $nets name]
+    set net [$block findNet $name]
+    foreach sink [$net getITerms] {
+      set inst [$sink getInst]
+      if {![$sink isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL" || [dict exists $seen [[$output getNet] getName]]} continue
+      dict set seen [[$output getNet] getName] 1
+      lappend nets [[$output getNet] getName]
+      lassign [$inst getLocation] bx by
+      if {abs($bx - $x) + abs($by - $y) <= $reach && ![string match sram_clock* [[$output getNet] getName]]} {
+        lappend found [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# Hang CLOCK_ITERM on the net of CANDIDATES that brings PINS nearest TARGET,
+# never later than CEILING; returns the net and the arrival
+proc retap {clock_iterm pins candidates target ceiling} {
+  set best [$clock_iterm getNet]
+  estimate_parasitics -placement
+  set best_arrival [mean_arrival $pins]
+  foreach net $candidates {
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    estimate_parasitics -placement
+    set arrival [mean_arrival $pins]
+    set over [expr {$arrival > $ceiling}]
+    set best_over [expr {$best_arrival > $ceiling}]
+    if {($best_over && !$over) || ($over == $best_over && abs($arrival - $target) < abs($best_arrival - $target))} {
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $best
+  estimate_parasitics -placement
+  return [list $best $best_arrival]
 }
 
 set link_gate [$block findInst u_link.u_clock_gate.icg]
 set link_pins [register_clock_pins [[$link_gate findITerm GCLK] getNet]]
 set all_pins [register_clock_pins [[$block findBTerm clk] getNet]]
 estimate_parasitics -placement
-set derate_ratio [expr {1.05 / 0.95}]
-set target [expr {[mean_arrival $all_pins] - 25.0}]
+set target [mean_arrival $all_pins]
 set gate_clock [$link_gate findITerm CLK]
-set best [$gate_clock getNet]
-set best_arrival [expr {[mean_arrival $link_pins] * $derate_ratio}]
-puts [format "Link gate on %s: its %d registers at %.1f ps, target %.1f ps" \
-  [$best getName] [llength $link_pins] $best_arrival $target]
+puts [format "Link gate on %s: its %d registers at %.1f ps, tree target %.1f ps" \
+  [[$gate_clock getNet] getName] [llength $link_pins] [mean_arrival $link_pins] $target]
 lassign [$link_gate getLocation] x y
-set link_reach [ord::microns_to_dbu 60.0]
-set candidates {}
-set nets [list [[[$block findBTerm clk] getNet] getName]]
-set seen [dict create]
-while {[llength $nets]} {
-  set nets [lassign $nets name]
-  set net [$block findNet $name]
-  foreach sink [$net getITerms] {
-    set inst [$sink getInst]
-    if {![$sink isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm Y]
-    if {[$output getNet] eq "NULL" || [dict exists $seen [[$output getNet] getName]]} continue
-    dict set seen [[$output getNet] getName] 1
-    lappend nets [[$output getNet] getName]
-    lassign [$inst getLocation] bx by
-    if {abs($bx - $x) + abs($by - $y) <= $link_reach && ![string match sram_clock* [[$output getNet] getName]]} {
-      lappend candidates [$output getNet]
+lassign [retap $gate_clock $link_pins [tree_nets_near $block $x $y [ord::microns_to_dbu 60.0]] $target 1e9] best best_arrival
+puts [format "Link gate on %s: its registers at %.1f ps" [$best getName] $best_arrival]
+
+# op_ready's registers, from its fan-in, against the port registers' mean
+set ready_lead $::env(READY_LEAD_PS)
+set ready_ceiling $::env(READY_CEILING_PS)
+set port_pins {}
+foreach pin [get_fanout -from [get_ports {op_valid op_cmd* op_fmt* op_acc* op_sel* op_row* op_col*}] -endpoints_only -flat] {
+  set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"]
+  if {[llength $clock_pin] && [regexp {DFF|SDF} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend port_pins [get_full_name $clock_pin]
+  }
+}
+set ready_cells {}
+foreach pin [get_fanin -to [get_ports {op_ready drain_*}] -startpoints_only -flat] {
+  if {[get_property $pin is_port]} continue
+  set cell [get_cells -of_objects $pin]
+  set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"]
+  if {[llength $clock_pin]} {
+    lappend port_pins [get_full_name $clock_pin]
+  }
+}
+foreach pin [get_fanin -to [get_ports op_ready] -startpoints_only -flat] {
+  if {![get_property $pin is_port]} {
+    lappend ready_cells [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+set port_pins [lsort -unique $port_pins]
+set ready_cells [lsort -unique $ready_cells]
+if {![llength $ready_cells]} {
+  utl::error FLW 6 "no register drives op_ready"
+}
+set port_mean [mean_arrival [get_pins $port_pins]]
+set ready_target [expr {min($port_mean - $ready_lead, $ready_ceiling)}]
+puts [format "op_ready: %d registers, port registers' mean %.1f ps, target %.1f ps, ceiling %.1f ps" \
+  [llength $ready_cells] $port_mean $ready_target $ready_ceiling]
+foreach name $ready_cells {
+  set inst [$block findInst $name]
+  set clock_iterm ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      set clock_iterm $iterm
     }
   }
-}
-foreach net $candidates {
-  $gate_clock disconnect
-  $gate_clock connect $net
-  estimate_parasitics -placement
-  set arrival [expr {[mean_arrival $link_pins] * $derate_ratio}]
-  if {abs($arrival - $target) < abs($best_arrival - $target)} {
-    set best $net
-    set best_arrival $arrival
+  if {$clock_iterm eq ""} {
+    utl::error FLW 7 "$name has no CLK pin"
   }
+  set pins [list [sta::db_to_sta_pin $clock_iterm]]
+  lassign [$inst getLocation] x y
+  lassign [retap $clock_iterm $pins [tree_nets_near $block $x $y [ord::microns_to_dbu 60.0]] $ready_target $ready_ceiling] \
+    best best_arrival
+  puts [format "op_ready register %s on %s at %.1f ps" $name [$best getName] $best_arrival]
 }
-$gate_clock disconnect
-$gate_clock connect $best
-puts [format "Link gate on %s: its registers at %.1f ps" [$best getName] $best_arrival]
 
 # Queue SRAM clock buffers
 # The SRAMs ask 50 ps of hold on every input. Each SRAM gets a clock buffer of

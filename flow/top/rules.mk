@@ -92,7 +92,24 @@ grt-top: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_BUILD)/stamps/grt: $(TOP_RESULTS)/4_cts.odb FORCE
 	$(call update_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_CONFIG))
 
+# Before routing, the built tree holds the clk port registers within 5% of
+# 1.111 ns of their mean and op_ready's registers near 280 ps at the slow
+# corner, by the placement's wire estimate
+.PHONY: check-clock-cts-top
+TOP_SPREAD_MAX_PS := 55.6
+TOP_READY_MAX_PS := 280
+
+check-clock-cts-top: $(TOP_RESULTS)/4_cts.odb
+	CLOCK_CORNER=slow CLOCK_DB=$(TOP_RESULTS)/4_cts.odb CLOCK_SDC=$(TOP_SDC) \
+	CLOCK_LIBS="$(TOP_SRAM_LIB) $(TOP_TILE_VIEWS)/mxu_tile_slow.lib" \
+	CLOCK_SPREAD_MAX_PS=$(TOP_SPREAD_MAX_PS) CLOCK_READY_MAX_PS=$(TOP_READY_MAX_PS) \
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -exit -threads $(THREADS) scripts/clock_report.tcl \
+	  > $(TOP_BUILD)/clock_cts_slow.log 2>&1 \
+	  || { sed -n '/^Port registers/,$$p' $(TOP_BUILD)/clock_cts_slow.log; exit 1; }
+	sed -n '/^Port registers/,/^$$/p;/^PASS\|^FAIL/p' $(TOP_BUILD)/clock_cts_slow.log
+
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_BUILD)/stamps/grt
+	$(MAKE) --no-print-directory check-clock-cts-top
 	$(TOP_ORFS) do-5_1_grt
 	grep -A2 'report_worst_slack\|report_tns' $(TOP_REPORTS)/5_global_route.rpt
 	grep -A10 'Final congestion report' $(TOP_LOGS)/5_1_grt.log | tail -8
@@ -159,6 +176,7 @@ clock-report-top: $(TOP_FINAL)/mxu_top.def
 	for corner in slow fast; do \
 	  CLOCK_CORNER=$$corner CLOCK_DB=$(TOP_FINAL)/mxu_top.odb CLOCK_SPEF=$(TOP_FINAL)/mxu_top.spef \
 	  CLOCK_SDC=$(TOP_SDC) CLOCK_LIBS="$(TOP_SRAM_LIB) $(TOP_TILE_VIEWS)/mxu_tile_$$corner.lib" \
+	  CLOCK_SPREAD_MAX_PS=$(TOP_SPREAD_MAX_PS) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_EXE) -exit -threads $(THREADS) scripts/clock_report.tcl \
 	    > $(TOP_BUILD)/clock_report_$$corner.log 2>&1 \
 	    || { tail -20 $(TOP_BUILD)/clock_report_$$corner.log; exit 1; }; \

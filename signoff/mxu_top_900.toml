@@ -1,0 +1,44 @@
+# mxu_top, 900 MHz grade: the same unit and database, with clk at 1.111 ns
+include = ["signoff/mxu_top_900.limits.toml", "signoff/mxu_top.bumps.toml", "signoff/mxu_top.common.toml"]
+design = "designs/mxu_top_900.json"
+patience = 3
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/mxu_top.sdc"]
+vars = { SIGNOFF_MODE = "func", CLK_PERIOD_PS = "1111" }
+
+[[mode]]
+name = "mbist"
+sdc = ["flow/constraints/mxu_top.sdc"]
+vars = { SIGNOFF_MODE = "mbist", CLK_PERIOD_PS = "1111" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/mxu_top.sdc"]
+vars = { SIGNOFF_MODE = "shift", CLK_PERIOD_PS = "1111" }
+
+[[macro]]
+name = "mxu_tile"
+lef = "build/mxu_tile/views/mxu_tile.lef"
+gds = "build/mxu_tile/final/mxu_tile.gds"
+lib = { slow = "build/mxu_tile/views/mxu_tile_slow.lib", fast = "build/mxu_tile/views/mxu_tile_fast.lib", typical = "build/mxu_tile/views/mxu_tile_typical.lib" }
+report = "build/signoff/mxu_tile_900"
+# Scan ports in func and mbist get half of clk's period, as the SDC gives them
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.5555]
+driver = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.5555]
+load_ff = 5
+
+# Unit power at the workload, at most 5% above release 1.2's 63.36 mW with
+# the macros' 4 mW each fixed, scaled to this grade's clock
+[[goal]]
+figure = "power_mw"
+max = 72.7
