@@ -82,14 +82,19 @@ SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?= --release
 
 # Each level at both grades, on the one database: the 900 MHz top's tile
-# macro names the tile's 900 MHz run
+# macro names the tile's 900 MHz run. Both grades run even where the first
+# fails, and the target then fails.
 signoff-tile: final-tile views-tile equivalence-tile check-scan-tile scan-shift-tile
-	$(SIGNOFF) run signoff/mxu_tile.toml -j $(CI_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
-	$(SIGNOFF) run signoff/mxu_tile_900.toml -j $(CI_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
+	status=0; \
+	$(SIGNOFF) run signoff/mxu_tile.toml -j $(CI_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/mxu_tile_900.toml -j $(CI_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) || status=1; \
+	exit $$status
 
 signoff-top: final-top check-scan-top scan-shift-top clock-report-top clock-source
-	$(SIGNOFF) run signoff/mxu_top.toml -j $(CI_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
-	$(SIGNOFF) run signoff/mxu_top_900.toml -j $(CI_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
+	status=0; \
+	$(SIGNOFF) run signoff/mxu_top.toml -j $(CI_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/mxu_top_900.toml -j $(CI_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) || status=1; \
+	exit $$status
 
 # SLVT share of each routed level
 vt-share: final-tile final-top
@@ -120,7 +125,7 @@ reset-cone-top:
 
 # Generated tables and drop maps of the documents: the chain table of the
 # routed top, and the drop tables and maps of the whole sign-off runs of both
-# levels. The drop table fails when the two levels' drops at 1.25 times the
+# levels at each grade. The drop table fails when the two levels' drops at 1.25 times the
 # workload's power exceed 3% on a rail.
 doc-tables:
 	mkdir -p doc/generated doc/images
@@ -130,6 +135,9 @@ doc-tables:
 	$(PYTHON) scripts/ir_table.py --tile build/signoff/mxu_tile --top build/signoff/mxu_top \
 	  --rst doc/generated/ir.rst --tile-map doc/images/ir_tile.png --top-map doc/images/ir_top.png \
 	  --top-layout $(TOP_FINAL)/mxu_top.def --supply doc/generated/supply.rst --bumps signoff/mxu_top.bumps.toml
+	$(PYTHON) scripts/ir_table.py --tile build/signoff/mxu_tile_900 --top build/signoff/mxu_top_900 \
+	  --rst doc/generated/ir_900.rst --tile-map doc/images/ir_tile_900.png --top-map doc/images/ir_top_900.png \
+	  --top-layout $(TOP_FINAL)/mxu_top.def --supply doc/generated/supply_900.rst --bumps signoff/mxu_top.bumps.toml
 
 # Clock source of the update counter
 # Every u_updates flop must take clk through buffers and inverters only, on
@@ -167,12 +175,16 @@ own-checks: survivors unit-bist doc-tables reset-cone-top bench-four-state bench
 
 # The tile and the unit at both grades, then the tile's power on the FP8 and
 # BF16 streams, the crosstalk estimate, and the own checks of both levels
-signoff: signoff-tile
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory power-workloads
-	$(MAKE) --no-print-directory -k -j 4 crosstalk
-	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory power-breakdown
+# Every part runs even where an earlier one failed, and the target then fails.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory power-workloads || status=1; \
+	$(MAKE) --no-print-directory -k -j 4 crosstalk || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory power-breakdown || status=1; \
+	exit $$status
 
 # The tile through placement, as CI runs it: equivalence of the synthesized
 # and placed netlists, the floorplan and scan targets, and a legal placement

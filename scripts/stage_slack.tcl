@@ -56,11 +56,11 @@ if {[info exists ::env(STAGE_SPEF)]} {
 if {$level eq "tile"} {
   set groups {
     input {input_*}
-    M1 {*multiply.* multiply_* *operand_*}
-    M2 {*pair.* pair_*}
-    A1 {*align.* align_*}
-    A2 {*.bank* *round.forward*}
-    slice {out_slice* slice_enable*}
+    M1 {*multiply.* multiply_* *operand_* *multiply_*gate*}
+    M2 {*pair.* pair_* *pair_*gate*}
+    A1 {*align.* align_* *align_*gate*}
+    A2 {*.bank* *round.forward* *accumulator*gate* write_gate*}
+    slice {out_slice* slice_enable* *slice*gate*}
     reset {reset_*}
   }
 } elseif {$level eq "top"} {

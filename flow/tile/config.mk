@@ -39,6 +39,11 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.65
+# Timing-driven placement keeps none of its own resizing: at 1.111 ns it
+# swapped 1,700 cells to SLVT and upsized others, which took the placed tile
+# over its utilization band and the SLVT share (runs tile-t900, a and b). The
+# repair after the tree sizes the cells on the built clocks.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan/stitch_tile.tcl
 export PRE_RESIZE_TCL = $(TILE_FLOW_DIR)/scan_ports.tcl
 export TILE_ABSTRACT ?= $(PROJECT_DIR)/build/mxu_tile/mxu_tile.lef
@@ -60,9 +65,10 @@ export SCAN_RESTITCH_TCL = $(PROJECT_DIR)/flow/scan/restitch.tcl
 export TILE_SDC_FILE = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 20
 # Hold slack that repair keeps on top of the 10 ps uncertainty. The routed
-# tile lost 2.4 ps of it against repair's estimate, and flat timing of the
-# unit read hold no worse than the tile alone (runs tile-r1 and flat-1).
-export HOLD_SLACK_MARGIN = 5
+# tile lost 2.4 ps of it against repair's estimate (run tile-r1), and at
+# 1.111 ns, with 5 ps kept, it ended at 2.8 ps at FF (run tile-t900d), too
+# little for the 4 to 6 ps that flat timing may take from a block.
+export HOLD_SLACK_MARGIN = 10
 
 # Final report
 export POST_FINAL_REPORT_TCL = $(TILE_FLOW_DIR)/final.tcl

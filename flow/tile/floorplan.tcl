@@ -5,6 +5,11 @@
 # otherwise swap flops to SLVT.
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The floorplan's timing repair sees no wires and no tree, so it keeps no
+# setup margin: with the later stages' 20 ps it upsized the netlist at
+# 1.111 ns beyond the placed utilization band (run tile-t900c)
+set ::env(SETUP_SLACK_MARGIN) 0
+
 # Outline from the synthesized area
 # Each flop counts as the scan flop that replaces it after the floorplan
 set db [ord::get_db]

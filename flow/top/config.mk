@@ -64,18 +64,22 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Clock tree
-# LVT buffers on M5's wire values. The skew bound is set by the hook that
+# SLVT buffers on M5's wire values: with LVT ones the tree's mean arrival
+# came to about 330 ps at the slow corner, which leaves op_ready's registers
+# no room between the 280 ps that its 1.111 ns budget allows and the early
+# end of the port registers' 55.6 ps spread. The skew bound is set by the hook that
 # CTS_SKEW_TCL names, because the stock builder has no such option.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_pre.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 export CTS_SKEW_TCL = $(PROJECT_DIR)/tools/cts_skew.tcl
 export CTS_MAX_SKEW = 25
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_post.tcl
-# op_ready's registers at the early end of the port registers' spread, and
-# 10 ps inside the 280 ps ceiling that the check before routing holds
-export READY_LEAD_PS = 45
-export READY_CEILING_PS = 270
+# The port registers' clock spread that both grades allow (5% of 1.111 ns),
+# and the ceiling of op_ready's registers' clock at 1.111 ns, both in ps at
+# the slow corner; the tree step and the check before routing hold both
+export PORT_SPREAD_MAX_PS = 55.6
+export READY_CEILING_PS = 280
 export SCAN_RESTITCH_TCL = $(PROJECT_DIR)/flow/scan/restitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # The flow drops SDC_FILE before the tree step, so the hook reads it by a name of its own

@@ -14,10 +14,12 @@ set block [ord::get_db_block]
 # every clk register, at the slow corner. The gate is not moved earlier than
 # that, because its enable path from op_valid is short of time at 1.111 ns.
 # op_ready leaves 1.111 - 0.68 ns less the uncertainty, and its registers'
-# clock must stay near 280 ps for clock-to-output, gate, wire and OCV. Its
-# register and the reset flop that gates it are each hung on the tree net
-# that brings them nearest the early end of the port registers' spread,
-# READY_LEAD_PS ahead of their mean, and no later than READY_CEILING_PS.
+# clock must stay near READY_CEILING_PS (280 ps) for clock-to-output, gate,
+# wire and OCV. Where the tree clocks its register or the reset flop that
+# gates it later than 10 ps inside that ceiling, the flop is hung on the tree
+# net that brings it nearest the middle between the ceiling and the early
+# end of the port registers' spread (PORT_SPREAD_MAX_PS below their mean),
+# which leaves routing room on both sides.
 proc register_clock_pins {net} {
   set pins {}
   foreach sink [$net getITerms] {
@@ -106,8 +108,8 @@ lassign [retap $gate_clock $link_pins [tree_nets_near $block $x $y [ord::microns
 puts [format "Link gate on %s: its registers at %.1f ps" [$best getName] $best_arrival]
 
 # op_ready's registers, from its fan-in, against the port registers' mean
-set ready_lead $::env(READY_LEAD_PS)
-set ready_ceiling $::env(READY_CEILING_PS)
+set spread_max $::env(PORT_SPREAD_MAX_PS)
+set ready_ceiling [expr {$::env(READY_CEILING_PS) - 10.0}]
 set port_pins {}
 foreach pin [get_fanout -from [get_ports {op_valid op_cmd* op_fmt* op_acc* op_sel* op_row* op_col*}] -endpoints_only -flat] {
   set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"]
@@ -135,7 +137,10 @@ if {![llength $ready_cells]} {
   utl::error FLW 6 "no register drives op_ready"
 }
 set port_mean [mean_arrival [get_pins $port_pins]]
-set ready_target [expr {min($port_mean - $ready_lead, $ready_ceiling)}]
+set ready_target [expr {($port_mean - $spread_max + $::env(READY_CEILING_PS)) / 2.0}]
+if {$port_mean - $spread_max > $::env(READY_CEILING_PS)} {
+  utl::error FLW 8 [format "the port registers' mean %.1f ps leaves op_ready no room under %s ps" $port_mean $::env(READY_CEILING_PS)]
+}
 puts [format "op_ready: %d registers, port registers' mean %.1f ps, target %.1f ps, ceiling %.1f ps" \
   [llength $ready_cells] $port_mean $ready_target $ready_ceiling]
 foreach name $ready_cells {
@@ -150,6 +155,11 @@ foreach name $ready_cells {
     utl::error FLW 7 "$name has no CLK pin"
   }
   set pins [list [sta::db_to_sta_pin $clock_iterm]]
+  set arrival [mean_arrival $pins]
+  if {$arrival <= $ready_ceiling} {
+    puts [format "op_ready register %s stays on %s at %.1f ps" $name [[$clock_iterm getNet] getName] $arrival]
+    continue
+  }
   lassign [$inst getLocation] x y
   lassign [retap $clock_iterm $pins [tree_nets_near $block $x $y [ord::microns_to_dbu 60.0]] $ready_target $ready_ceiling] \
     best best_arrival

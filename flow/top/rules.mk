@@ -96,8 +96,8 @@ $(TOP_BUILD)/stamps/grt: $(TOP_RESULTS)/4_cts.odb FORCE
 # 1.111 ns of their mean and op_ready's registers near 280 ps at the slow
 # corner, by the placement's wire estimate
 .PHONY: check-clock-cts-top
-TOP_SPREAD_MAX_PS := 55.6
-TOP_READY_MAX_PS := 280
+TOP_SPREAD_MAX_PS := $(shell sed -n 's/^export PORT_SPREAD_MAX_PS = //p' $(TOP_CONFIG))
+TOP_READY_MAX_PS := $(shell sed -n 's/^export READY_CEILING_PS = //p' $(TOP_CONFIG))
 
 check-clock-cts-top: $(TOP_RESULTS)/4_cts.odb
 	CLOCK_CORNER=slow CLOCK_DB=$(TOP_RESULTS)/4_cts.odb CLOCK_SDC=$(TOP_SDC) \
