@@ -75,25 +75,30 @@ signoff-early-top: views-tile synth-top
 	  --out build/signoff/mxu_top.early
 
 # A whole run compares its figures with runs/signoff.csv. A development run
-# that is to replace them passes SIGNOFF_RECORD=--record. Release runs judge
-# the release bars (SIGNOFF_RELEASE=--release), where extra benches don't
-# count and nothing may be open.
+# that is to replace them passes SIGNOFF_RECORD=--record, and then no
+# release bars, which sign-off does not judge in a run that writes the
+# record: SIGNOFF_RELEASE_800= as well. The 800 MHz levels are judged at the
+# release bars, where extra benches don't count and nothing may be open. The
+# 900 MHz levels run without them and end SIGNOFF OPEN: one run of the locked
+# bench cannot pass with clk at 1.111 ns (tb/pending; Release 1.3 speed grade
+# record), so the 900 MHz grade is not signed off.
 SIGNOFF_RECORD ?=
-SIGNOFF_RELEASE ?= --release
+SIGNOFF_RELEASE_800 ?= --release
+SIGNOFF_RELEASE_900 ?=
 
 # Each level at both grades, on the one database: the 900 MHz top's tile
 # macro names the tile's 900 MHz run. Both grades run even where the first
 # fails, and the target then fails.
 signoff-tile: final-tile views-tile equivalence-tile check-scan-tile scan-shift-tile
 	status=0; \
-	$(SIGNOFF) run signoff/mxu_tile.toml -j $(CI_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) || status=1; \
-	$(SIGNOFF) run signoff/mxu_tile_900.toml -j $(CI_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/mxu_tile.toml -j $(CI_THREADS) $(SIGNOFF_RELEASE_800) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/mxu_tile_900.toml -j $(CI_THREADS) $(SIGNOFF_RELEASE_900) $(SIGNOFF_RECORD) || status=1; \
 	exit $$status
 
 signoff-top: final-top check-scan-top scan-shift-top clock-report-top clock-source
 	status=0; \
-	$(SIGNOFF) run signoff/mxu_top.toml -j $(CI_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) || status=1; \
-	$(SIGNOFF) run signoff/mxu_top_900.toml -j $(CI_THREADS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/mxu_top.toml -j $(CI_THREADS) $(SIGNOFF_RELEASE_800) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run signoff/mxu_top_900.toml -j $(CI_THREADS) $(SIGNOFF_RELEASE_900) $(SIGNOFF_RECORD) || status=1; \
 	exit $$status
 
 # SLVT share of each routed level

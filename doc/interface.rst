@@ -37,7 +37,8 @@ are in the specification, section Clocks and resets.
      - in
      -
      -
-     - main clock, 800 MHz in functional use
+     - main clock, 800 MHz in functional use, or 900 MHz for the 900 MHz
+       grade (specification, section Release 1.3)
    * - ``rst_n``
      - 1
      - in

@@ -324,8 +324,8 @@ Clocks and resets
      - mbist
      - shift
    * - ``clk``
-     - 1.25 ns
-     - 1.25 ns
+     - 1.25 ns (1.111 ns at 900 MHz)
+     - 1.25 ns (1.111 ns at 900 MHz)
      - 10 ns
    * - ``reg_clk``
      - 5 ns
@@ -527,7 +527,8 @@ The link's 680 ps output budget (interface description, Ports) leaves
 its clock-to-output delay, the reset gate and the wire to the port. With
 about 110 ps for the last three, the clock insertion at the port registers
 must stay under about 420 ps. The drain's budget leaves 650 ps in the same
-way, so the link sets the limit.
+way, so the link sets the limit. At 900 MHz the same sum leaves 391 ps and a
+ceiling of about 280 ps (section Release 1.3).
 
 Modes
 ~~~~~
@@ -614,7 +615,9 @@ Release 1.1
 Release 1.1 adds the update counter and the release number in ID as an ECO
 on the routed 1.0 top, and the tile is the 1.0 tile. The 1.0 RTL and scripts
 stay as they are, so the 1.0 layouts can still be rebuilt, and the RTL, model
-and testbench changes form one patch that the build applies to a copy.
+and testbench changes form one patch that the build applies to a copy. From
+release 1.3 the patch is part of the sources (section Release 1.3), and the
+ECO below describes releases 1.1 and 1.2.
 
 The counter and its read stage are one small module, ``mxu_updates``. In the
 1.0 netlist the ID value is a constant folded into the read multiplexer and
@@ -733,6 +736,100 @@ new flop's scan input missed hold by up to 54 ps at FF, which took six
 buffers in a row. The tile's chains now hold 376 or 377 flops, and the
 unit's 432 or 433 after the ECO.
 
+Release 1.3
+-----------
+
+Release 1.3 re-implements the unit so that one tile database and one top
+database serve two speed grades: 800 MHz and 900 MHz. Function, cycle
+behaviour at every port, outline, pins, bumps and the tile's abstract are
+those of release 1.2, and ID and IDCODE keep their 1.1 values. The update
+counter of release 1.1 is part of the RTL from this release: ``mxu_top``
+instantiates ``mxu_updates`` beside the register block, as the 1.1 patch
+wrote it, and the top is synthesized, placed and routed with it. The ECO
+stage of releases 1.1 and 1.2 is no longer part of the build; those releases
+rebuild from their own commits.
+
+Grades
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 800 MHz (``mxu_tile``, ``mxu_top``)
+     - 900 MHz (``mxu_tile_900``, ``mxu_top_900``)
+   * - ``clk`` in func and mbist
+     - 1.25 ns
+     - 1.111 ns
+   * - Scan shift, ``reg_clk``, ``tck``
+     - 10 ns, 5 ns, 40 ns
+     - the same
+   * - Corner, uncertainty, OCV
+     - SS for setup and FF for hold, 40 and 10 ps, 5%
+     - the same
+   * - Port budgets
+     - ``op_*`` 680 ps, ``drain_*`` 560 ps, ``reg_*`` 2.0 ns, TAP 16 ns
+     - the same absolute values, which are wire and logic outside the unit
+   * - Scan ports in func and mbist
+     - half of clk's period (tile: ``scan_in`` half a period and 100 ps)
+     - the same rule at 1.111 ns
+   * - Port registers' clock spread
+     - 62.5 ps
+     - 55.6 ps
+   * - Clock of ``op_ready``'s registers
+     - about 420 ps
+     - about 280 ps
+   * - Static drop at the grade's own workload power
+     - tile 0.6%, top 1.8%, both at 1.25 times within 3%
+     - the same
+
+The tile's port budgets stay absolute because the top's part of each path,
+the spine's B flop and channel wire into the tile and the spine and OR levels
+after ``out_slice``, does not change with the clock: the top takes 0.50 ns
+of an input cycle and 0.70 ns after ``out_slice``, and the tile keeps 0.71
+and 0.51 ns at 800 MHz and 0.571 and 0.371 ns at 900 MHz.
+
+Both levels are laid out for 1.111 ns. The constraint files take clk's
+period in func and mbist from the variable ``CLK_PERIOD_PS`` (1250 or 1111,
+any other value stops them), with the reset and crossing bounds of one clk
+period following it, and each grade's sign-off configuration sets it for
+every mode, so no constraint is written twice. Each grade's design
+description gives the bench clk's period, so every bench run of a 900 MHz
+configuration (workload and power, gate-level runs) runs at 1.111 ns, and
+each grade's power and drop come from activity at its own clock.
+
+Tile
+~~~~
+
+The tile's RTL is that of release 1.2. A trial of the release 1.2 scripts
+at 1.111 ns met the period at every stage once the layout's timing repair
+was given the shorter period (Release 1.3 speed grade record), so no logic
+moved between registers, and the accumulate loop, the latencies and the
+order of reads and updates are unchanged. Two layout settings changed, to
+keep the placed tile inside its utilization band and its SLVT share:
+timing-driven placement keeps none of its own resizing, which the repair
+after the clock tree does on the built clocks, and the floorplan's repair,
+which sees neither wires nor a tree, keeps no setup margin. Hold repair keeps
+10 ps over the uncertainty, for the few ps that flat timing can take from a
+block. The release 1.2 clock gates stay at their flops' centroid.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top's tree is built of SLVT buffers on M5's wire values. With LVT
+buffers its mean arrival at the port registers was about 330 ps at SS,
+which left ``op_ready``'s registers no room between the 280 ps ceiling and
+the early end of the 55.6 ps spread. The link's clock gate takes its clock
+from the tree net within 60 um that brings its registers nearest the tree's
+mean arrival, and not earlier, because its enable path from ``op_valid`` is
+short of time at 1.111 ns. ``op_ready``'s register and the two reset flops
+that gate it are moved to another tree net only where the tree clocks them
+later than 270 ps, and then to the middle between the 280 ps ceiling and the
+spread's early end. Before global routing, a check of the built tree at SS
+(``make check-clock-cts-top``) holds the port registers within 55.6 ps of
+their mean and ``op_ready``'s registers at 280 ps at most, and the routing
+does not start if either is missed.
+
 Sizes and figures
 -----------------
 
@@ -754,7 +851,8 @@ Sizes and figures
    * - Multiply-accumulates per cycle
      - 8 x ``COLS`` in BF16 and 16 x ``COLS`` in FP8 or INT8 (32 and 64)
    * - Vt
-     - LVT for flops, clock tree and most logic, SLVT at most 25% of cells
+     - LVT for flops, the tile's clock tree and most logic, SLVT for the
+       top's clock tree, SLVT at most 25% of cells at each level
    * - Queue read to accumulator write
      - 7 cycles, against a limit of 9
    * - Slice read-out to drain

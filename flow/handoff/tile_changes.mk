@@ -1,18 +1,18 @@
-# Tile changes since release 1.1 for the integration notes, included by the Makefile
+# Tile changes since release 1.2 for the integration notes, included by the Makefile
 
 .PHONY: tile-changes
 
-TILE_CHANGES_RELEASE ?= 1.2
+TILE_CHANGES_RELEASE ?= 1.3
 TILE_CHANGES_CORNERS := slow fast typical
 TILE_CHANGES_VIEWS ?= $(TILE_VIEWS)
 TILE_CHANGES_DEF ?= $(TILE_FINAL)/mxu_tile.def
 TILE_CHANGES_RST ?= doc/generated/tile_changes.rst
 
-# The release 1.1 tables are committed, because this release does not
-# rebuild 1.1. The port table was written from the 1.1 build's views by
-# tile_ports.py --table.
-TILE_CHANGES_PORTS := doc/generated/tile_ports_1_1.csv
-TILE_CHANGES_POWER_BASELINE := doc/generated/tile_power_1_1.csv
+# The release 1.2 tables are committed, because this release does not
+# rebuild 1.2. The port table was written from the 1.2 release run's views by
+# tile_ports.py --table; the 1.1 tables stay for release 1.2's page.
+TILE_CHANGES_PORTS := doc/generated/tile_ports_1_2.csv
+TILE_CHANGES_POWER_BASELINE := doc/generated/tile_power_1_2.csv
 
 # Reports that are missing are left out of the power table. The abstract
 # table must be there and newer than the LEF, or the page is not written.
