@@ -18,10 +18,14 @@ name = "shift"
 sdc = ["flow/constraints/mxu_top.sdc"]
 vars = { SIGNOFF_MODE = "shift", CLK_PERIOD_PS = "1250" }
 
+# Each grade's top takes the tile's run of the same grade, for the levels
+# check and for the tiles' power; with none named, sign-off took the newest
+# run of the tile's design, which was the 900 MHz one (run top-r21)
 [[macro]]
 name = "mxu_tile"
 lef = "build/mxu_tile/views/mxu_tile.lef"
 gds = "build/mxu_tile/final/mxu_tile.gds"
+report = "build/signoff/mxu_tile/report.json"
 lib = { slow = "build/mxu_tile/views/mxu_tile_slow.lib", fast = "build/mxu_tile/views/mxu_tile_fast.lib", typical = "build/mxu_tile/views/mxu_tile_typical.lib" }
 
 # Scan ports in func and mbist get half of clk's period, as the SDC gives them

@@ -23,7 +23,7 @@ name = "mxu_tile"
 lef = "build/mxu_tile/views/mxu_tile.lef"
 gds = "build/mxu_tile/final/mxu_tile.gds"
 lib = { slow = "build/mxu_tile/views/mxu_tile_slow.lib", fast = "build/mxu_tile/views/mxu_tile_fast.lib", typical = "build/mxu_tile/views/mxu_tile_typical.lib" }
-report = "build/signoff/mxu_tile_900"
+report = "build/signoff/mxu_tile_900/report.json"
 # Scan ports in func and mbist get half of clk's period, as the SDC gives them
 [[timing.port]]
 name = "scan_in*"
