@@ -339,3 +339,111 @@ tile was changed, and two findings of earlier releases were carried into it
        (``make -f tests/survivors/survivors.mk survivors-seed2-tests``),
        each seen failing on its mutant (Mutant survivors record, section
        Second draw).
+
+Release 1.3
+-----------
+
+The plan for release 1.3, the 900 MHz grade as a full-layer respin, was
+reviewed before the layout work, and three findings of release 1.2 were
+carried into it (H1 to H3). Each row names the test or run that covers the
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The ceiling on the clock of ``op_ready``'s register stayed at its
+       800 MHz value. At 1.111 ns the output has 391 ps, and after about
+       110 ps of clock-to-output, reset gate, wire and OCV the ceiling is
+       about 280 ps, which a tree with its port registers at 320 ps passes
+       the spread check with and fails.
+     - medium
+     - The ceiling is stated for each grade (specification, Release 1.3),
+       and a check of the built tree before routing holds ``op_ready``'s
+       register and the reset flops that gate it to 280 ps at SS. Where the
+       tree clocks them later, the tree step moves them toward the early
+       end of the spread; the link's gate is not moved earlier.
+     - ``make check-clock-cts-top``, run by the flow before global routing.
+       It failed the LVT tree of run top-t900a (tree mean 332.5 ps, spread
+       62.7 ps with ``op_ready``'s registers moved to 269.9 ps), which is
+       why the tree is now SLVT; on top-r21 it passed with the registers at
+       264.3 ps, none moved, and 261.7 ps routed (Release 1.3 speed grade
+       record).
+   * - S2
+     - The 900 MHz power and drop would come from activity at 800 MHz,
+       since the bench clocked the workload at 1.25 ns whatever the SDC
+       said.
+     - high
+     - Each grade's design description gives the bench clk's period, so
+       every bench run of a 900 MHz configuration runs at 1.111 ns. A 900
+       MHz power figure stands only at about 1.125 times the 800 MHz figure
+       of the same database.
+     - sign-off's power check names the period that each run applied
+       (``period/clk``: 1.111 ns in the 900 MHz runs), and ``make
+       grade-power`` fails outside 1.09 to 1.13 times, the macros' fixed
+       power aside. It failed as it should when given one run as both
+       grades (ratio 1.000), and on run top-r21's pair, whose 900 MHz top
+       measured no power.
+   * - S3
+     - The power targets had two bases, so eight tiles at their 900 MHz
+       limit scaled to 800 MHz put the unit over its 800 MHz limit.
+     - high
+     - One rule: at most 5% above release 1.2 at the same workload, scaled
+       to the grade's clock, with the macros' 4 mW each fixed.
+     - goals in the configurations: tile INT8 4.34, FP8 4.68, BF16 4.45 mW
+       and unit 65.9 mW at 800 MHz, tile 4.88 and unit 72.7 mW at 900 MHz
+       (figures in the Release 1.3 speed grade record).
+   * - S4
+     - The drop shares stay fixed while the current rises by about 13%.
+     - medium
+     - The trial scales release 1.2's measured drops first; the grids change
+       only if a share is over.
+     - Release 1.3 speed grade record, section Trial: 0.28% and 1.71%
+       scaled, both under their shares, so the grids are unchanged; the
+       measured drops of both grades are in the same record.
+   * - S5
+     - The fallback could not be signed off as written: with every level at
+       the release bars a 900 MHz miss leaves no run with SIGNOFF PASS.
+     - medium
+     - On a 900 MHz miss the 900 MHz configurations run without the release
+       bars and end SIGNOFF OPEN with their pending items, the 800 MHz
+       levels pass at the release bars, and the README and integration notes
+       say which grade is signed off.
+     - ``make signoff`` runs the 800 MHz levels with ``--release`` and the
+       900 MHz ones without. The 900 MHz grade is not signed off: one run of
+       the locked bench fails at 1.111 ns for a reason in the bench (tb
+       pending list; Release 1.3 speed grade record).
+   * - H1
+     - Release 1.2 was signed off without ``--release``, where the tile's
+       mutant draw with the unit bench alone was 25 of 30, below the bar.
+     - medium
+     - Show the tile's draw at the release bars with the 1.1 bench, which
+       carries the leading-zero case.
+     - the tile's mutant check with the locked bench alone, as it binds at a
+       release: 26 of 30 and 18 of 20 (run tile-r8; Mutant survivors
+       record, section Release 1.3). The tile's RTL is unchanged, so no
+       mutant comes from changed RTL.
+   * - H2
+     - The survivors top 94 and top 99 were unproved, and survivors of the
+       seed-2 and seed-3 draws of the 1.2 tile in leading-zero, rounding
+       and ``read_zero`` logic were never analysed.
+     - medium
+     - Each gets a proof that no port observes it, a test outside tb/, or a
+       listed entry with the test it needs.
+     - Mutant survivors record, section Release 1.3.
+   * - H3
+     - The 1.2 top lost 71 ps of setup and 22 ps of port register spread,
+       because its tree step hung the link's gate on an earlier tree net.
+     - medium
+     - The tree step ties the gate to the net that brings its registers to
+       the tree's mean arrival (specification, Release 1.3).
+     - Release 1.3 speed grade record, section Attempts: the spread went
+       from 58.2 ps (release 1.2) to 4.1 ps, and the top's setup at 1.25 ns
+       from +181.7 to +308.8 ps (run top-r21), with the gate's enable no
+       longer among the worst paths.

@@ -9,13 +9,19 @@ ports at the south edge of its central spine and its supplies through bumps
 over the whole block.
 
 Release 1.1 adds the UPDATES register and the release number in ID
-(interface description, section Register port). It is an ECO on the 1.0
-top, and the section Changes in release 1.1 lists what differs. Release 1.2
+(interface description, section Register port). It was an ECO on the 1.0
+top, and the section Changes in release 1.1 lists what differed. Release 1.2
 changes no function: it replaces the tile by a clock-gated revision of the
-same outline and pins, which lowers the unit's power, and rebuilds the top
-and its ECO on it (section Changes in release 1.2). ID and IDCODE keep their
-1.1 values. The measured figures below come from the release run of release
-1.2 (Release 1.2 run record), unless a section names another run.
+same outline and pins, which lowers the unit's power (section Changes in
+release 1.2). Release 1.3 re-implements the unit for two speed grades, 800
+MHz and 900 MHz, from RTL that now holds the update counter, with the same
+function, ports, outline, pins, bumps and tile abstract (section Changes in
+release 1.3). ID and IDCODE keep their 1.1 values. **The 800 MHz grade is
+signed off; the 900 MHz grade is not**: its timing, power, drop and layout
+checks pass, but one run of the locked bench fails at the 900 MHz clock for
+a reason in the bench (section Limits of this release). The measured figures
+below come from the release run of release 1.3 (Release 1.3 speed grade
+record), unless a section names another run.
 
 Outline and pins
 ----------------

@@ -360,6 +360,37 @@ module mxu_directed_tb;
     wait_drained();
   endtask
 
+  task automatic read_rows(input logic [1:0] accumulator);
+    for (int i = 0; i < ROWS; i++)
+      send(CMD_READ_ROW, FMT_BF16, accumulator, 3'(i), '0, '0);
+  endtask
+
+  // Cancellations that leave one bit of the align stage's window sum at each
+  // place from 25 down to 2: 1 + 2^-j less 1 for j up to 23, which puts the
+  // bit at 26 - j, and 1 - 2^-24 less 1, whose bit is the guard bit
+  task automatic test_round_count();
+    logic [15:0] term;
+
+    for (int j = 1; j <= 24; j++) begin
+      term = 16'((127 - j) << 7) | (j == 24 ? 16'h8000 : 16'h0000);
+      send(CMD_SET, FMT_BF16, 2'd0, 3'd0, {ROWS{16'h3F80}}, {COLS{16'h3F80}});
+      send(CMD_UPDATE, FMT_BF16, 2'd0, 3'd0, {ROWS{term}}, {COLS{16'h3F80}});
+      send(CMD_UPDATE, FMT_BF16, 2'd0, 3'd0, {ROWS{16'hBF80}}, {COLS{16'h3F80}});
+      read_rows(2'd0);
+    end
+    wait_drained();
+  endtask
+
+  // A SET to -0 from a zero product with a large exponent (-0 times 2^127),
+  // then +0 added two cycles later through the forward path, which must give
+  // +0
+  task automatic test_zero_forward();
+    send(CMD_SET, FMT_BF16, 2'd0, 3'd0, {ROWS{16'h8000}}, {COLS{16'h7F00}});
+    send(CMD_UPDATE, FMT_BF16, 2'd0, 3'd0, {ROWS{16'h0000}}, {COLS{16'h7F00}});
+    read_rows(2'd0);
+    wait_drained();
+  endtask
+
   initial begin
     #1000000.0;
     fail("watchdog");
@@ -374,6 +405,8 @@ module mxu_directed_tb;
       "bist_takeover": test_bist_takeover();
       "queue_full": test_queue_full();
       "int_nan": test_int_nan();
+      "round_count": test_round_count();
+      "zero_forward": test_zero_forward();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     repeat (20) @(posedge clk);

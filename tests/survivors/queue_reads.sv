@@ -69,8 +69,29 @@ module survivor_queue_reads (
   logic command_write;
   logic marked = 1'b0;
 
+`ifdef MARK_BIST_WRITES
+  // Here it is marked instead when the BIST's write enable without its TEST
+  // term (top draw 94) writes it and the BIST as written does not
+  logic added_write_enable;
+
+  always_ff @(posedge clk) begin
+    if (dut.u_bist.abort)
+      added_write_enable <= 1'b0;
+    else
+      added_write_enable <= dut.u_bist.write_now;
+  end
+
+  always_comb begin
+    if (!started)
+      assume (added_write_enable == dut.u_bist.write_enable_q);
+  end
+
+  assign command_write = !scan_mode && dut.bist_select && added_write_enable && !dut.u_bist.write_enable_q
+                         && dut.bist_address == watched;
+`else
   assign command_write = dut.link_write && dut.link_command[1] && !dut.bist_select
                          && dut.u_queue.write_pointer_q == watched;
+`endif
 
   // Where the read data that the spine and the BIST take came from
   logic popped_before = 1'b0;
@@ -137,10 +158,25 @@ module survivor_queue_reads (
       if (dut.u_bist.state_q == 2'd2 && dut.u_bist.element_q == 3'd0)
         first_element_writes: assert (!dut.u_bist.read_enable_q);
 
-      // A marked word holds a read command's entry, and a BIST run writes it
-      // before its first read
+`ifdef MARK_BIST_WRITES
+      // The added write comes only from DRAIN, FLUSH writing nothing
+      if (dut.u_bist.state_q == 2'd3)
+        flush_counters: assert (dut.u_bist.element_q == 3'd6 && !dut.u_bist.phase_q);
+      if (added_write_enable && !dut.u_bist.write_enable_q)
+        added_after_drain: assert (dut.u_bist.state_q == 2'd1 || dut.u_bist.state_q == 2'd0
+                                   || (dut.u_bist.state_q == 2'd2 && dut.u_bist.element_q == 3'd0
+                                       && dut.u_bist.address_q == 6'd0 && !dut.u_bist.phase_q));
+
+      // A marked word holds no queued update
+      if (marked && 7'(6'(watched - dut.u_queue.read_pointer_q)) < occupancy)
+        marked_command: assert (watched_stored[8]);
+`else
+      // A marked word holds a read command's entry
       if (marked)
         marked_command: assert (watched_stored[8]);
+`endif
+
+      // A BIST run writes a marked word before its first read
       if (marked && bist_holds)
         marked_ahead: assert (dut.u_bist.state_q == 2'd2
                               && ((dut.u_bist.element_q == 3'd0 && dut.u_bist.address_q <= watched)

@@ -8,8 +8,8 @@ PYTHON ?= python3
 SBY ?= sby
 SURVIVORS := tests/survivors
 SURVIVORS_BUILD := build/survivors
-CUT_MODULES := mxu_queue mxu_link mxu_drain mxu_register_port mxu_registers mxu_tap mxu_bist mxu_reset_sync \
-  mxu_cell mxu_clock_gate
+CUT_MODULES := mxu_queue mxu_link mxu_drain mxu_register_port mxu_registers mxu_updates mxu_tap mxu_bist \
+  mxu_reset_sync mxu_cell mxu_clock_gate
 KIT_CELLS := $(wildcard tb/cells/*.sv)
 
 PROOFS := pair_tile_16 pair_tile_22 pair_top_3 align_stage round_stage tile_control write_gate bist_top_94 tap_top_99
@@ -284,3 +284,115 @@ survivors-gates-seen-failing: $(GATES_BUILD)/mxu_pkg.sv $(GATES_BUILD)/original.
 	sed -e 's#^rtl/mxu_spine_copy.sv#mxu_spine_copy.sv $(GATES_BAD)/mxu_spine_copy.sv#' \
 	  $(SURVIVORS)/reset_rules.sby > $(GATES_BAD)/reset_rules_spine.sby
 	$(call refute_gates,$(GATES_BAD)/reset_rules_spine.sby,,$(GATES_BAD)/reset_rules_spine)
+
+# Release 1.3: the BIST survivors of the top (draws 94 and 99 of release 1.0),
+# and the datapath survivors of the tile's seed 2 and seed 3 draws.
+# queue_reads_94 marks the word that the BIST's added write leaves, and
+# tap_reset_99 runs the TAP and both synchronizers under the clock ratio.
+DATAPATH_BUILD := $(SURVIVORS_BUILD)/datapath
+BIST_PROOFS := queue_reads_94 tap_reset_99
+DATAPATH_PROOFS := pair_seed2_14 pair_seed3_5 round_seed2_16 round_seed3_21
+
+.PHONY: $(BIST_PROOFS) $(DATAPATH_PROOFS) survivors-bist-seen-failing survivors-datapath-seen-failing \
+  survivors-datapath-tests
+
+survivors: $(BIST_PROOFS) $(DATAPATH_PROOFS) survivors-datapath-tests
+
+queue_reads_94: $(SEED2_BUILD)/top_boxes.v
+	$(call prove,$@)
+
+tap_reset_99: $(SURVIVORS_BUILD)/top_99/mutant.sv
+	$(call prove,$@)
+
+$(DATAPATH_BUILD)/%/mutant.sv: $(SURVIVORS)/tile_mutants.py FORCE
+	$(PYTHON) $(SURVIVORS)/tile_mutants.py renamed $* $@
+
+# Each proof is one task of its file: pair_seed2_14 runs task seed2_14 of pair_datapath.sby
+define prove_task
+	rm -rf $(DATAPATH_BUILD)/$(1)
+	$(SBY) -f $(SURVIVORS)/$(2).sby $(3) -d $(DATAPATH_BUILD)/$(1) > $(DATAPATH_BUILD)/$(1).log 2>&1 \
+	  || { grep -h "summary\|DONE" $(DATAPATH_BUILD)/$(1).log; exit 1; }
+	grep -h "DONE" $(DATAPATH_BUILD)/$(1).log
+endef
+
+pair_seed2_14 pair_seed3_5: pair_%: $(DATAPATH_BUILD)/%/mutant.sv
+	$(call prove_task,$@,pair_datapath,$*)
+
+round_seed2_16 round_seed3_21: round_%: $(DATAPATH_BUILD)/%/mutant.sv
+	$(call prove_task,$@,round_mutant,$*)
+
+# Each BIST check against an input that it must reject, in a run that must
+# end in a counterexample: the queue check with scan_mode free, where a
+# blocked write leaves the added word to be read, and the TAP check without
+# the clock ratio, and with its end property replaced by a witness that a
+# TAP request can start the BIST under the ratio
+BIST_BAD := $(SURVIVORS_BUILD)/bist_bad
+
+survivors-bist-seen-failing: $(SEED2_BUILD)/top_boxes.v $(SURVIVORS_BUILD)/top_99/mutant.sv
+	rm -rf $(BIST_BAD)
+	mkdir -p $(BIST_BAD)
+	$(call END_PROPERTY_ONLY,unmarked_read) -e 's/assume \(!scan_en && !scan_mode\);/assume (!scan_en);/' \
+	  $(SURVIVORS)/queue_reads.sv > $(BIST_BAD)/queue_reads_scan_mode.sv
+	sed -e 's#^tests/survivors/queue_reads.sv#queue_reads.sv $(BIST_BAD)/queue_reads_scan_mode.sv#' \
+	  -e 's/^smtbmc yices/abc pdr/' -e '/^depth/d' $(SURVIVORS)/queue_reads_94.sby > $(BIST_BAD)/queue_reads_94_scan_mode.sby
+	$(call refute_counterexample,$(BIST_BAD)/queue_reads_94_scan_mode.sby,$(BIST_BAD)/queue_reads_94_scan_mode)
+	sed -e "s/assume (clk_seen);/assume (1'b1);/" $(SURVIVORS)/clock_ratio.v > $(BIST_BAD)/clock_ratio.v
+	sed -e 's/^read_slang /read_slang -D END_PROPERTY_ONLY /' \
+	  -e 's#^tests/survivors/clock_ratio.v#clock_ratio.v $(BIST_BAD)/clock_ratio.v#' \
+	  $(SURVIVORS)/tap_reset_99.sby > $(BIST_BAD)/tap_reset_fast_tck.sby
+	$(call refute_counterexample,$(BIST_BAD)/tap_reset_fast_tck.sby,$(BIST_BAD)/tap_reset_fast_tck)
+	sed -e 's/same_outputs: assert (/same_outputs: assert (!(controller[0].bist.start \&\& tap.request_q) \&\& /' \
+	  $(SURVIVORS)/tap_reset.sv > $(BIST_BAD)/tap_start.sv
+	sed -e 's/^read_slang /read_slang -D END_PROPERTY_ONLY /' \
+	  -e 's#^tests/survivors/tap_reset.sv#tap_reset.sv $(BIST_BAD)/tap_start.sv#' \
+	  $(SURVIVORS)/tap_reset_99.sby > $(BIST_BAD)/tap_reset_start.sby
+	$(call refute_counterexample,$(BIST_BAD)/tap_reset_start.sby,$(BIST_BAD)/tap_reset_start)
+
+# Each datapath check against an observable twin of its mutant, in a bounded
+# run that must end in a counterexample: the pair stage mutant of seed 3 draw
+# 5 moved to level 2 node 2, the underflow mutant moved to the branch without
+# rounding carry, and the count's leaf 24 stuck in place of leaf 25
+DATAPATH_BAD := $(DATAPATH_BUILD)/bad
+
+survivors-datapath-seen-failing: $(DATAPATH_BUILD)/seed3_5/mutant.sv $(DATAPATH_BUILD)/seed2_16/mutant.sv \
+  $(DATAPATH_BUILD)/seed3_21/mutant.sv
+	rm -rf $(DATAPATH_BAD)
+	mkdir -p $(DATAPATH_BAD)
+	sed -e "s/level == 2 && n == 3 && 1'b1/level == 2 \&\& n == 2 \&\& 1'b1/" \
+	  $(DATAPATH_BUILD)/seed3_5/mutant.sv > $(DATAPATH_BAD)/node_2.sv
+	sed -e 's#^seed3_5: mutant.sv .*#seed3_5: mutant.sv $(DATAPATH_BAD)/node_2.sv#' $(call BOUNDED,8) \
+	  $(SURVIVORS)/pair_datapath.sby > $(DATAPATH_BAD)/pair_node_2.sby
+	$(call refute_gates,$(DATAPATH_BAD)/pair_node_2.sby,seed3_5,$(DATAPATH_BAD)/pair_node_2)
+	sed -e "s/(1'b1 ? exponent_carry | 10'sd4 : exponent_carry) <= 10'sd0 : exponent_plain <= 10'sd0;/exponent_carry <= 10'sd0 : (exponent_plain | 10'sd4) <= 10'sd0;/" \
+	  $(DATAPATH_BUILD)/seed2_16/mutant.sv > $(DATAPATH_BAD)/plain_underflow.sv
+	grep -q "(exponent_plain | 10'sd4)" $(DATAPATH_BAD)/plain_underflow.sv
+	sed -e 's#^seed2_16: mutant.sv .*#seed2_16: mutant.sv $(DATAPATH_BAD)/plain_underflow.sv#' $(call BOUNDED,5) \
+	  $(SURVIVORS)/round_mutant.sby > $(DATAPATH_BAD)/round_plain_underflow.sby
+	$(call refute_gates,$(DATAPATH_BAD)/round_plain_underflow.sby,seed2_16,$(DATAPATH_BAD)/round_plain_underflow)
+	sed -e "s/n == 25 && 1'b1/n == 24 \&\& 1'b1/" $(DATAPATH_BUILD)/seed3_21/mutant.sv > $(DATAPATH_BAD)/leaf_24.sv
+	sed -e 's#^seed3_21: mutant.sv .*#seed3_21: mutant.sv $(DATAPATH_BAD)/leaf_24.sv#' $(call BOUNDED,5) \
+	  $(SURVIVORS)/round_mutant.sby > $(DATAPATH_BAD)/round_leaf_24.sby
+	$(call refute_gates,$(DATAPATH_BAD)/round_leaf_24.sby,seed3_21,$(DATAPATH_BAD)/round_leaf_24)
+
+# Directed tests of the datapath survivors that the ports show, in the
+# simulator on the RTL and on a copy with each mutant in tile 0 (test:draw)
+DATAPATH_KILLS := round_count:seed2_2 round_count:seed2_9 round_count:seed2_21 zero_forward:seed3_6
+DATAPATH_TESTS := round_count zero_forward
+
+survivors-datapath-tests:
+	rm -rf $(DATAPATH_BUILD)/tests
+	mkdir -p $(DATAPATH_BUILD)/tests
+	for test in $(DATAPATH_TESTS); do \
+	  $(call simulate,$(call seed2_sources,rtl),mxu_directed_tb,+test=$$test +period_ns=1.25) \
+	    > $(DATAPATH_BUILD)/tests/$$test.log 2>&1; \
+	  tail -1 $(DATAPATH_BUILD)/tests/$$test.log | grep -q "^BENCH PASS" || { echo "$$test fails on the RTL"; exit 1; }; \
+	  echo "$$test: BENCH PASS"; \
+	done
+	for kill in $(DATAPATH_KILLS); do \
+	  test=$${kill%:*}; draw=$${kill#*:}; tree=$(DATAPATH_BUILD)/tests/$$draw; \
+	  $(PYTHON) $(SURVIVORS)/tile_mutants.py tree $$draw $$tree || exit 1; \
+	  $(call simulate,$(call seed2_sources,$$tree),mxu_directed_tb,+test=$$test +period_ns=1.25) \
+	    > $$tree/$$test.log 2>&1; \
+	  ! grep -q "^BENCH PASS" $$tree/$$test.log || { echo "$$draw passes $$test"; exit 1; }; \
+	  echo "$$draw, $$test: $$(grep -h -m1 '^FAIL' $$tree/$$test.log)"; \
+	done
