@@ -1,16 +1,18 @@
 Power and IR drop
 =================
 
-oliveira-mxu draws about 63 mW at its workload, on one 0.7 V supply. The
-eight tiles take 33.1 mW of it (4.14 mW each), and the three queue SRAMs
-and the spine's own cells the rest. The workload is the testbench's
-``+test=workload`` run, which issues back-to-back INT8 rank-2 updates on
-random operands every cycle at 800 MHz. Sign-off's power analysis runs it on
+oliveira-mxu draws about 64 mW at its workload at 800 MHz and about 70 mW at
+900 MHz, on one 0.7 V supply. At 800 MHz the eight tiles take 33.6 mW of it
+(4.21 mW each), and the three queue SRAMs and the spine's own cells the rest.
+The workload is the testbench's ``+test=workload`` run, which issues
+back-to-back INT8 rank-2 updates on random operands every cycle, at the
+grade's own clock. Sign-off's power analysis runs it on
 the final netlist with extracted parasitics at the typical corner (0.7 V,
 25 C). The simulation has no cell delays, so glitch power is left out.
 
-The figures on this page come from the release run of release 1.2. Each
-generated table names the layout it was taken from.
+The figures on this page come from the development runs tile-r8 and top-r22
+of release 1.3 (Release 1.3 speed grade record), which the release run
+rebuilds. Each generated table names the layout it was taken from.
 
 Power of the tile by stream
 ---------------------------
@@ -26,19 +28,32 @@ whole run, by sign-off's power check in three configurations.
    * - Run
      - Release 1.1
      - Release 1.2
-     - Target
+     - Release 1.3, 800 MHz
+     - Release 1.3, 900 MHz
+     - Target (800; 900 MHz)
    * - ``+test=workload`` (INT8)
      - 5.64
      - 4.14
-     - at most 4.79
+     - 4.21
+     - 4.71
+     - at most 4.34; 4.88
    * - ``+test=fp8``
      - 5.20
      - 4.46
+     - 4.47
+     - not measured
      - at most 4.68
    * - ``+test=bf16``
      - 4.99
      - 4.24
-     - at most 4.49
+     - 4.23
+     - not measured
+     - at most 4.45
+
+Release 1.3 lays the tile out again for 1.111 ns with the same RTL; the
+repair's sizing and SLVT cells cost 1.6% at the workload, and FP8 and BF16
+stay within 0.2%. The 900 MHz figure comes from the same database with the
+bench at 1.111 ns and is 1.120 times the 800 MHz one (``make grade-power``).
 
 In INT8 the float halves of M1, M2 and A1 now hold, and so does the
 rounding logic behind them. In FP8 and BF16 the integer halves hold. The
@@ -71,6 +86,8 @@ bound, because the two worst points do not lie at the same place.
 Results
 -------
 
+At 800 MHz:
+
 .. include:: generated/ir.rst
 
 Both rails meet the 3% with margin, and VDD is the tighter of the two.
@@ -95,6 +112,14 @@ Fewer than 2% of the tile's cells see more than 1 mV.
    an SRAM one point, drawn as a framed square, and the grey areas are the
    tiles and SRAMs.
 
+At 900 MHz, from the same database with each level's power at that grade:
+
+.. include:: generated/ir_900.rst
+
+Both rails meet the 3% at both grades. The tile's drop rose from 0.243%
+(release 1.2) to 0.371% at 800 MHz at one spot of the re-laid-out tile; it
+stays within the tile's 0.6%.
+
 In the top, VDD is worst at SRAM 0 at the south end of the spine. The SRAMs
 and the queue logic lie 35 to 50 um from either VDD bump column, and the
 current crosses the die on M8 to reach them. VSS has a single bump column in
@@ -113,10 +138,10 @@ The top takes each tile's power from the tile's own whole sign-off run under
 ``build/signoff``, which ``make signoff`` runs before the top's. Where that
 run is missing, the top's analysis gives the tiles no power and still passes,
 so ``scripts/ir_table.py`` stops when the top draws less than its tiles. The
-release run behind this page ran the whole sign-off of the tile first, and
-the top's analysis then took the tile's 4.14 mW from it. The column "Added
-for macros and blocks" holds those eight tiles (33.1 mW) and the SRAMs'
-4 mW each (12 mW).
+runs behind this page ran the whole sign-off of the tile first, and each
+grade's top names the tile's run of its own grade, from which it took the
+tile's 4.21 or 4.71 mW. The column "Added for macros and blocks" holds those
+eight tiles and the SRAMs' 4 mW each (12 mW).
 
 Tables and maps
 ---------------

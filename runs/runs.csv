@@ -69,3 +69,16 @@ flat-5,flat timing,44.9,0,5.6,not run,not run,not applicable,not applicable,eco-
 tile-r7,whole sign-off,54.2,0,8.1,0,0,1942.9,13475,release 1.2 run at 3733d5c from a clean checkout; rebuilds tile-r6 unchanged; SIGNOFF PASS comparing the record
 top-r20,whole sign-off,181.7,0,5.2,0,0,1335.0,8120,release 1.2 run at 3733d5c; the 1.0 top rebuilt on tile-r7 unchanged (top-r19); SIGNOFF PASS comparing the record
 eco-6,whole sign-off,180.9,0,5.3,0,0,1371.0,8407,release 1.2 run at 3733d5c; ECO rebuilt unchanged (eco-5); SIGNOFF PASS comparing the record
+tile-t900,sign-off timing,44.8,0,6.4,0,not run,1987.0,13882,release 1.3 trial: merged RTL on the 1.2 scripts at 1.111 ns; 62.2% placed (over) and 29.5% SLVT at placement (over); 15.5% SLVT routed; 4.773 mW at 900 MHz
+top-t900,sign-off timing,101.1,0,5.2,0,not run,not recorded,not recorded,release 1.3 trial top on tile-t900; port skew 68.1 ps over 55.55 (link gate 25 ps ahead of the mean)
+tile-t900a,final report,34.4,0,not run,0,not run,1972.0,13689,floorplan repair without setup margin; 62.1% placed and 27.8% SLVT at placement (both over)
+tile-t900b,final report,36.6,0,not run,0,not run,1969.0,13737,floorplan repair at -60 ps (none); still 29.5% SLVT at placement: the swaps come from timing-driven placement
+tile-t900c,final report,36.5,0,not run,0,not run,1974.0,13737,timing-driven placement keeps no resizing; 63.3% placed (over) with the floorplan's upsizing alone; 7.6% SLVT
+tile-t900d,sign-off timing,46.2,0,2.8,0,not run,1992.0,13820,both: 61.7% placed and 9.8% SLVT at placement; hold only 2.8 ps at FF with 5 ps of hold margin; 185.2 ps at 1.25 ns
+tile-t900e,sign-off timing,50.2,0,7.2,0,not run,1992.0,13837,tile-t900d with 10 ps of hold margin; 189.2 ps at 1.25 ns
+top-t900a,clock tree,not run,not run,not run,not run,not run,not applicable,not applicable,link gate to the tree's mean and op_ready's registers to the spread's early end on the LVT tree; the check before routing failed: spread 62.7 ps at a mean of 332.5 ps
+top-t900b,final report,148.3,0,not run,0,not run,27138.0,8117,as top-t900a with an SLVT tree: spread 53.3 ps before routing and 55.1 routed; 1053 hold buffers
+top-t900c,sign-off timing,176.5,0,6.3,0,not run,27147.0,8409,on tile-t900e; op_ready's registers moved only above 270 ps (none moved); spread 2.3 ps before routing; 308.8 ps at 1.25 ns; port skew 6.1 ps
+tile-r8,whole sign-off,189.2,0,7.2,0,0,1973.5,13837,release 1.3 development run at 5a1fab1 (tile-t900e): mxu_tile SIGNOFF PASS (record written); mxu_tile_900 +50.2 ps and 4.711 mW but the locked bench's reserved+updates_clear run fails at 1.111 ns; 4.205/4.467/4.232 mW at 800 MHz
+top-r21,whole sign-off,308.8,0,6.3,0,0,1364.3,8409,release 1.3 development run at 5a1fab1: levels and unit power read the tile's 900 MHz run (67.96 mW); crosstalk estimate hold -3.4 ps at the top and -3.9 flat on scan inputs
+top-r22,whole sign-off,310.4,0,6.9,0,0,1369.9,8473,b1b1b8f: 15 ps more hold on the scan inputs in the flow, each grade's tile run named; mxu_top SIGNOFF PASS (record written) at 63.93 mW; mxu_top_900 SIGNOFF OPEN (bench run listed) at +179.4 ps and 70.19 mW

@@ -214,3 +214,146 @@ earlier tree net than its registers needed: the top's setup fell from
 port registers' spread rose from 35.8 to 58.2 ps. top-t900c ties the gate
 to the tree's mean: at 1.25 ns the top has +308.8 ps and the spread is 6.1 ps;
 the gate's enable is no longer among the worst paths.
+
+Scan inputs under the crosstalk estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run top-r21 (the whole development run at 5a1fab1) passed every timing
+check, but the crosstalk estimate with the coupling taken away (factor 0,
+hold at FF) read -3.4 ps at the top and -3.9 ps flat, in every mode, on three
+paths from a ``scan_in`` port to the first flop of a chain in the queue
+(``scan_in[12]`` to ``u_queue.entries[16].entry_q[1]/SI``, -3.4 ps, and two
+at -0.6 ps). Their port nets are long and about 60% coupling
+(``scan_port_net1260``: 26.6 fF of wire, 16.3 fF coupled), so hold repair,
+which sees the coupling as grounded load, left them about 10 ps of margin,
+and the estimate takes 13 ps of it. The cause is the margin on those paths,
+so the flow's own mode of the top's SDC now gives the scan inputs a minimum
+input delay of -15 ps; sign-off's modes keep the budget's zero. Run top-r22
+rebuilt the top with it: the same estimate reads +2.2 ps at the top, on a
+register-port input, and the scan inputs are no longer among the worst.
+
+The same run also showed that with no report named under the tile's macro,
+sign-off's levels check and the top's tile power took the newest run of the
+tile's design, which was the 900 MHz one: the 800 MHz unit read 67.96 mW
+(eight tiles at 4.711 mW) and failed its 65.9 mW goal. Each top
+configuration now names its grade's tile run; top-r22 reads 63.93 mW.
+
+The locked bench at 1.111 ns
+----------------------------
+
+Every bench run of the 900 MHz configurations passes ``+period_ns=1.111``
+(their design descriptions give clk at 1.111 ns). One run fails at that
+clock, on the RTL, on both netlists from every start and in the coverage
+build: ``+test=reserved+updates_clear``, with "reg_ack rose 15 clk edges
+after the request, 16 in the first trial, so the write cycle may have
+moved" (and, in the coverage build, ERROR reading one more than the bench
+expects after a clear). The bench's register-port clear trials find the clk
+cycle in which a write is performed from the first trial's acknowledge
+delay, and assume that at the nominal clocks that delay stays fixed. With
+``reg_clk`` at 5 ns that holds while it is a whole number of clk periods:
+we ran the same test in the simulator on the RTL with clk at 1.25 ns and at
+1.0 ns (four and five clk cycles a ``reg_clk`` cycle), and it passed both;
+at 1.111 ns (4.5) the request falls at two phases of clk in turn, and the
+two-flop synchronizer of the asynchronous register port lands the write 15
+or 16 edges after it. The design cannot make that delay fixed, and the bench
+is locked, so the run stays in and is listed in tb/pending with its message,
+with its gate-level runs, the coverage build and the mutant check that
+needs it. Both 900 MHz levels therefore end SIGNOFF OPEN and run without the
+release bars, and the 900 MHz grade is not signed off.
+
+Results of both grades
+----------------------
+
+Development runs tile-r8 (at 5a1fab1) and top-r22 (at b1b1b8f), on the same
+tile database; the release run rebuilds both. Release 1.2's figures are those
+of its release run at 3733d5c (the unit was then the ECO top).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (800 MHz)
+     - 1.3 at 800 MHz
+     - 1.3 at 900 MHz
+   * - Tile setup at SS, hold at FF
+     - +54.2, +8.1
+     - +189.2, +7.2
+     - +50.2, +7.2
+   * - Top setup at SS (func and mbist), hold at FF
+     - +180.9, +5.3
+     - +310.4, +6.9
+     - +179.4, +6.9
+   * - Top setup at SS in shift
+     - +339.6
+     - +407.8
+     - +268.8 (the shift clock is 10 ns at both grades; the difference is the
+       scan ports' func-derived budgets)
+   * - Top's worst setup path
+     - ``op_valid`` to the link gate's enable
+     - a scan input to ``u_register_port.read_data_q[4]/SI``
+     - ``op_valid`` to the link gate's enable
+   * - Port registers' spread at SS
+     - 58.2 ps
+     - 5.5 ps
+     - 5.5 ps
+   * - ``op_ready``'s registers at SS (routed, own clock report)
+     - not reported
+     - 261.9 to 262.2 ps
+     - the same
+   * - Tile power, INT8 / FP8 / BF16
+     - 4.138 / 4.460 / 4.241 mW
+     - 4.205 / 4.467 / 4.232 mW
+     - 4.711 mW (INT8)
+   * - Unit power
+     - 63.36 mW
+     - 63.93 mW
+     - 70.19 mW
+   * - Static drop, tile VDD / VSS
+     - 0.243% / 0.221%
+     - 0.371% / 0.299%
+     - 0.417% / 0.336%
+   * - Static drop, top VDD / VSS
+     - 1.516% / 0.94%
+     - 1.525% / 0.944%
+     - 1.635% / 1.056%
+   * - Both levels at 1.25 times, VDD
+     - 2.20%
+     - 2.37%
+     - 2.57%
+   * - SLVT share, tile / top
+     - 8.5% / 0.6%
+     - 10.8% (13,837 cells) / 1.5% (8,473 cells)
+     - the same database
+   * - Tile placed utilization
+     - 61.2%
+     - 61.7%
+     - the same database
+
+The 900 MHz power of each level is 1.120 (tile) and 1.121 (unit, the macros'
+12 mW aside) times its 800 MHz figure (``make grade-power``), which shows
+that each grade's activity came at its own clock (S2). The scaled trial
+drops of the top (1.71%) came out at 1.635%.
+
+Crosstalk estimate of top-r22 (``make crosstalk-800``; coupling grounded at
+twice its value for setup at SS and at none for hold at FF): tile +166.4 /
++5.2 ps at 800 MHz and +27.4 / +5.2 at 900 MHz (tile-r8); top +264.8 for
+setup and +2.2 ps for hold in every mode at 800 MHz. The 900 MHz
+and flat figures are those of the release run.
+
+What failed on the way
+----------------------
+
+* The trial tile's floorplan check (utilization and SLVT at placement), and
+  three of four layout attempts (tile-t900 to t900c).
+* top-t900a's check before routing, with the LVT tree.
+* tile-t900d's hold, 2.8 ps at FF.
+* The first whole run with ``--release`` and ``--record`` together, which
+  sign-off refuses ("CI and releases compare figures with the record; write
+  it in a run of your own"); the record is written without the release
+  bars, and the release run compares it with them.
+* top-r21's power and levels checks (the tile run that they took) and its
+  crosstalk estimate for hold (above).
+* The survivors' checks that cut the top, which did not know the update
+  counter's module until their harness named it (Mutant survivors record,
+  section Release 1.3).
+* The 900 MHz levels' one bench run (above), which stays open.
