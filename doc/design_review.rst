@@ -427,8 +427,9 @@ finding.
        carries the leading-zero case.
      - the tile's mutant check with the locked bench alone, as it binds at a
        release: 26 of 30 and 18 of 20 (run tile-r8; Mutant survivors
-       record, section Release 1.3). The tile's RTL is unchanged, so no
-       mutant comes from changed RTL.
+       record, section Release 1.3), and the tile's whole run passed with
+       ``--release`` in the release run (tile-r9, Release 1.3 run record).
+       The tile's RTL is unchanged, so no mutant comes from changed RTL.
    * - H2
      - The survivors top 94 and top 99 were unproved, and survivors of the
        seed-2 and seed-3 draws of the 1.2 tile in leading-zero, rounding

@@ -82,3 +82,6 @@ top-t900c,sign-off timing,176.5,0,6.3,0,not run,27147.0,8409,on tile-t900e; op_r
 tile-r8,whole sign-off,189.2,0,7.2,0,0,1973.5,13837,release 1.3 development run at 5a1fab1 (tile-t900e): mxu_tile SIGNOFF PASS (record written); mxu_tile_900 +50.2 ps and 4.711 mW but the locked bench's reserved+updates_clear run fails at 1.111 ns; 4.205/4.467/4.232 mW at 800 MHz
 top-r21,whole sign-off,308.8,0,6.3,0,0,1364.3,8409,release 1.3 development run at 5a1fab1: levels and unit power read the tile's 900 MHz run (67.96 mW); crosstalk estimate hold -3.4 ps at the top and -3.9 flat on scan inputs
 top-r22,whole sign-off,310.4,0,6.9,0,0,1369.9,8473,b1b1b8f: 15 ps more hold on the scan inputs in the flow, each grade's tile run named; mxu_top SIGNOFF PASS (record written) at 63.93 mW; mxu_top_900 SIGNOFF OPEN (bench run listed) at +179.4 ps and 70.19 mW
+tile-r9,whole sign-off,189.2,0,7.2,0,0,1973.5,13837,release 1.3 run at 3aabbc9 from a clean checkout; rebuilds tile-r8 unchanged; mxu_tile SIGNOFF PASS with --release comparing the record; mxu_tile_900 SIGNOFF OPEN (+50.2 ps; the locked bench's one run listed)
+top-r23,whole sign-off,310.4,0,6.9,0,0,1369.9,8473,release 1.3 run at 3aabbc9; rebuilds top-r22 unchanged; mxu_top SIGNOFF PASS with --release comparing the record; mxu_top_900 SIGNOFF OPEN (+179.4 ps)
+flat-6,flat timing,181.5,0,7.4,not run,not run,not applicable,not applicable,release 1.3 run: top-r23 with eight tile-r9 tiles; every mode at 800 MHz; at 900 MHz setup +42.5 and hold +7.4
