@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 CI_THREADS ?= 8
 
-.PHONY: gate-clusters-tile doc-tables reset-cone-top test-model bench-four-state check-placed-tile ci-tile vt-share own-checks signoff-function-top signoff-function-tile signoff-early-tile signoff-early-top \
+.PHONY: gate-clusters-tile doc-tables reset-cone-top test-model bench-four-state bench-four-state-900 check-placed-tile ci-tile vt-share own-checks signoff-function-top signoff-function-tile signoff-early-tile signoff-early-top \
   signoff-tile signoff-top signoff ci flat-timing
 
 # Reference model self-test, in both simulators
@@ -45,6 +45,16 @@ endef
 bench-four-state:
 	$(call bench_four_state,design.json,.,build/bench)
 
+# The register-port clear trials at the 900 MHz grade's clk, in four states
+BENCH_900_RUN := +test=reserved+updates_clear
+
+bench-four-state-900:
+	mkdir -p build/bench_900
+	$(call simulate,$(call bench_sources,design.json,.) -I./tb,mxu_tb,$(BENCH_900_RUN) +period_ns=1.111) \
+	  > build/bench_900/reserved_updates_clear.log 2>&1 || true
+	@if tail -1 build/bench_900/reserved_updates_clear.log | grep -q "BENCH PASS"; then echo "$(BENCH_900_RUN) at 1.111 ns: pass"; \
+	else echo "$(BENCH_900_RUN) at 1.111 ns: FAIL (build/bench_900/reserved_updates_clear.log)"; exit 1; fi
+
 # Sign-off runs, each with its own output folder
 signoff-function-top:
 	$(SIGNOFF) run signoff/mxu_top.toml -j $(CI_THREADS) --only lock,design,bench,coverage,mutants \
@@ -77,14 +87,12 @@ signoff-early-top: views-tile synth-top
 # A whole run compares its figures with runs/signoff.csv. A development run
 # that is to replace them passes SIGNOFF_RECORD=--record, and then no
 # release bars, which sign-off does not judge in a run that writes the
-# record: SIGNOFF_RELEASE_800= as well. The 800 MHz levels are judged at the
-# release bars, where extra benches don't count and nothing may be open. The
-# 900 MHz levels run without them and end SIGNOFF OPEN: one run of the locked
-# bench cannot pass with clk at 1.111 ns (tb/pending; Release 1.3 speed grade
-# record), so the 900 MHz grade is not signed off.
+# record: SIGNOFF_RELEASE_800= SIGNOFF_RELEASE_900= as well. Both grades are
+# judged at the release bars, where extra benches don't count and nothing
+# may be open.
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE_800 ?= --release
-SIGNOFF_RELEASE_900 ?=
+SIGNOFF_RELEASE_900 ?= --release
 
 # Each level at both grades, on the one database: the 900 MHz top's tile
 # macro names the tile's 900 MHz run. Both grades run even where the first
@@ -174,7 +182,7 @@ gate-clusters-tile: final-tile
 	$(PYTHON) scripts/gate_clusters.py --def $(TILE_FINAL)/mxu_tile.def --csv build/gates/mxu_tile.csv
 
 # The project's own checks of what sign-off does not judge
-own-checks: survivors unit-bist doc-tables reset-cone-top bench-four-state bench-wrap check-floorplan-tile check-floorplan-top \
+own-checks: survivors unit-bist doc-tables reset-cone-top bench-four-state bench-four-state-900 bench-wrap check-floorplan-tile check-floorplan-top \
   check-scan-tile check-scan-top scan-shift-tile scan-shift-top clock-report-top clock-source vt-share flat-timing \
   check-abstract-tile gate-clusters-tile grade-power
 
@@ -206,7 +214,7 @@ ci-tile: place-tile check-placed-tile check-floorplan-tile
 	  $(addprefix --lef ,$(TILE_CELL_LEFS))
 
 # Continuous integration
-ci: test-model bench-four-state bench-wrap check-designs signoff-function-top signoff-function-tile \
+ci: test-model bench-four-state bench-four-state-900 bench-wrap check-designs signoff-function-top signoff-function-tile \
   signoff-function-900 ci-tile signoff-early-tile signoff-early-top
 
 # Flat timing of the unit, with each tile by its routed netlist and extracted

@@ -371,6 +371,26 @@ access takes about 8. A write has taken effect when
 ``reg_ack`` rises, so a read that follows it returns the new value. A read
 returns the register's value at one ``clk`` cycle during the access.
 
+The write cycle. The unit samples ``reg_req`` at a rising ``reg_clk`` edge
+(the sampling edge) and passes it to ``clk`` through a two-register
+synchronizer. Call e1 the first rising ``clk`` edge after the sampling edge.
+A write is performed in the ``clk`` cycle that ends at e1 + 3, at any ratio
+of the two clocks, or one cycle later where the request reaches the
+synchronizer too close to e1. ``reg_ack`` rises at the third rising
+``reg_clk`` edge after the sampling edge, at 800 and at 900 MHz. Counted from
+a rise of ``reg_req`` at a falling ``reg_clk`` edge, the write ends 6
+``clk`` edges later at 1.25 ns, and 6 or 7 at 1.111 ns, where ``reg_clk``'s
+period is 4.5 ``clk`` cycles and the phase alternates from one ``reg_clk``
+cycle to the next. Where a clear meets the counters:
+
+- ERROR: a reserved operation accepted at e1 + 2 is dropped in the write's
+  cycle and counts after the clear (ERROR reads 0x80000001); one accepted at
+  e1 + 1 or earlier is cleared.
+- UPDATES: an UPDATE or SET that issues at e1 + 3 counts after the clear
+  (UPDATES reads 1); one that issues at e1 + 2 or earlier is cleared.
+- Where the write takes the later cycle, both windows move one ``clk`` cycle
+  later. The ports do not show which of the two cycles took the write.
+
 .. list-table::
    :header-rows: 1
 

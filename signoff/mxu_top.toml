@@ -46,3 +46,16 @@ load_ff = 5
 [[goal]]
 figure = "power_mw"
 max = 65.9
+
+# The update counter's clear one clk cycle early against the issue (the case
+# that the clear trials were written for) and one cycle late: each must fail
+# the bench's clear trials at this grade's clock
+[[fault]]
+name = "updates_clear_early"
+patch = "tests/faults/updates_clear_early.patch"
+fails = "bench:run/test=reserved+updates_clear"
+
+[[fault]]
+name = "updates_clear_late"
+patch = "tests/faults/updates_clear_late.patch"
+fails = "bench:run/test=reserved+updates_clear"
