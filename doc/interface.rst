@@ -377,7 +377,9 @@ synchronizer. Call e1 the first rising ``clk`` edge after the sampling edge.
 A write is performed in the ``clk`` cycle that ends at e1 + 3, at any ratio
 of the two clocks, or one cycle later where the request reaches the
 synchronizer too close to e1. ``reg_ack`` rises at the third rising
-``reg_clk`` edge after the sampling edge, at 800 and at 900 MHz. Counted from
+``reg_clk`` edge after the sampling edge, at 800 and at 900 MHz; at 800 MHz
+a write in the later cycle can end at a ``reg_clk`` edge, and ``reg_ack``
+then rises at the fourth. Counted from
 a rise of ``reg_req`` at a falling ``reg_clk`` edge, the write ends 6
 ``clk`` edges later at 1.25 ns, and 6 or 7 at 1.111 ns, where ``reg_clk``'s
 period is 4.5 ``clk`` cycles and the phase alternates from one ``reg_clk``
