@@ -12,9 +12,13 @@ from collections import Counter, defaultdict
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = {
-    "mxu_top": {"modes": ["func", "mbist", "shift"], "empty_cells": {"fakeregfile_64x64"}},
-    "mxu_tile": {"modes": ["func", "shift"], "empty_cells": set()},
+    "mxu_top": {"modes": ["func_800", "func_900", "mbist_800", "mbist_900", "shift"],
+                "empty_cells": {"fakeregfile_64x64"}},
+    "mxu_tile": {"modes": ["func_800", "func_900", "shift"], "empty_cells": set()},
 }
+# clk's period in each mode's constraints, in ns: func and mbist at each
+# grade, shift at 10 ns for both
+CLK_PERIOD_NS = {"func_800": 1.25, "mbist_800": 1.25, "func_900": 1.111, "mbist_900": 1.111, "shift": 10.0}
 CORNERS = ["slow", "fast", "typical"]
 CELL_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef"]
 END_MARK = "end of read-back"
@@ -283,6 +287,16 @@ def check_sdc_text(report, level, mode, path):
     report.check(commands and not unknown, "%s SDC %s: %d commands, all plain SDC%s"
                  % (level, mode, len(commands), "" if not unknown else "; not: "
                     + ", ".join("%s (%d)" % item for item in unknown.most_common(10))))
+
+    # clk's period, in the libraries' unit of ps
+    periods = [float(found.group(1)) for found in
+               (re.search(r"-period\s+(\S+)", command) for command in commands
+                if command.split()[0] == "create_clock" and re.search(r"-name\s+clk\b", command))
+               if found]
+    wanted = CLK_PERIOD_NS[mode] * 1000.0
+    report.check(len(periods) == 1 and abs(periods[0] - wanted) < 0.01,
+                 "%s SDC %s: clk period %s ps, %.1f wanted"
+                 % (level, mode, ", ".join("%.1f" % period for period in periods) or "none", wanted))
 
 
 def folder(args, level):

@@ -16,10 +16,19 @@ HANDOFF_PESSIMISM := 30
 
 HANDOFF_TOP := $(HANDOFF)/mxu_top
 HANDOFF_TILE := $(HANDOFF)/mxu_tile
+# Constraints of each mode: func and mbist for each grade (clk at 1.25 ns
+# for 800 MHz, 1.111 ns for 900 MHz), shift (10 ns) for both
+HANDOFF_GRADES := 800 900
 HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/mxu_top,.odb .def .gds .v .spef .lef \
-  $(HANDOFF_CORNERS:%=_%.lib) _func.sdc _mbist.sdc _shift.sdc _scan_chains.csv)
+  $(HANDOFF_CORNERS:%=_%.lib) $(foreach g,$(HANDOFF_GRADES),_func_$(g).sdc _mbist_$(g).sdc) _shift.sdc \
+  _scan_chains.csv)
 HANDOFF_TILE_FILES := $(addprefix $(HANDOFF_TILE)/mxu_tile,.odb .def .gds .v .spef .lef \
-  $(HANDOFF_CORNERS:%=_%.lib) _func.sdc _shift.sdc)
+  $(HANDOFF_CORNERS:%=_%.lib) $(foreach g,$(HANDOFF_GRADES),_func_$(g).sdc) _shift.sdc)
+
+# $(call handoff_mode,STEM) and $(call handoff_period,STEM) of a constraints
+# file's stem MODE_GRADE or shift
+handoff_mode = $(word 1,$(subst _, ,$(1)))
+handoff_period = $(if $(filter %_800,$(1)),1250,1111)
 HANDOFF_FILES := $(HANDOFF_TOP_FILES) $(HANDOFF_TILE_FILES)
 
 handoff: $(HANDOFF)/manifest.tsv
@@ -72,13 +81,14 @@ $(1)/mxu_top_%.lib $(2)/mxu_top_view_%.sdc: $(3)/mxu_top.def \
 	  $$(PNR_EXE) -exit -threads $$(HANDOFF_THREADS) flow/handoff/timing.tcl > $(2)/mxu_top_$$*.log 2>&1 \
 	  || { tail -20 $(2)/mxu_top_$$*.log; exit 1; }
 
-# Constraints of each mode, written by the timer at SS from the routed
-# level, so that the port budgets count from the reference pins of the built
-# clock tree
+# Constraints of each mode and grade, written by the timer at SS from the
+# routed level, so that the port budgets count from the reference pins of
+# the built clock tree
 $(1)/mxu_top_%.sdc: $(3)/mxu_top.def $$(TOP_SDC) $$(TOP_TILE_VIEWS)/mxu_tile_slow.lib \
   flow/handoff/timing.tcl
 	mkdir -p $$(@D) $(2)
-	SIGNOFF_MODE=$$* HANDOFF_CORNER=slow HANDOFF_DB=$(3)/mxu_top.odb \
+	SIGNOFF_MODE=$$(call handoff_mode,$$*) CLK_PERIOD_PS=$$(call handoff_period,$$*) \
+	HANDOFF_CORNER=slow HANDOFF_DB=$(3)/mxu_top.odb \
 	HANDOFF_SPEF=$(3)/mxu_top.spef HANDOFF_MACRO_LIBS="$$(TOP_SRAM_LIB) $$(TOP_TILE_VIEWS)/mxu_tile_slow.lib" \
 	HANDOFF_SDC=$$(TOP_SDC) HANDOFF_SDC_OUT=$$@ PLATFORM_DIR=$$(PLATFORM_DIR) \
 	  $$(PNR_EXE) -exit -threads $$(HANDOFF_THREADS) flow/handoff/timing.tcl > $(2)/mxu_top_$$*_sdc.log 2>&1 \
@@ -96,7 +106,8 @@ $(eval $(call handoff_top,$(HANDOFF_TOP),$(HANDOFF_CHECKS),$(TOP_FINAL)))
 
 $(HANDOFF_TILE)/mxu_tile_%.sdc: $(TILE_FINAL)/mxu_tile.def $(TILE_SDC) flow/handoff/timing.tcl
 	mkdir -p $(@D) $(HANDOFF_CHECKS)
-	SIGNOFF_MODE=$* HANDOFF_CORNER=slow HANDOFF_DB=$(TILE_FINAL)/mxu_tile.odb \
+	SIGNOFF_MODE=$(call handoff_mode,$*) CLK_PERIOD_PS=$(call handoff_period,$*) \
+	HANDOFF_CORNER=slow HANDOFF_DB=$(TILE_FINAL)/mxu_tile.odb \
 	HANDOFF_SPEF=$(TILE_FINAL)/mxu_tile.spef HANDOFF_MACRO_LIBS= \
 	HANDOFF_SDC=$(TILE_SDC) HANDOFF_SDC_OUT=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(PNR_EXE) -exit -threads $(HANDOFF_THREADS) flow/handoff/timing.tcl > $(HANDOFF_CHECKS)/mxu_tile_$*_sdc.log 2>&1 \
