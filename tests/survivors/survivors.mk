@@ -216,7 +216,7 @@ FORCE:
 # tile of one cell column, since the four cells are alike and share all control.
 # reset_rules checks what the top's reset gives a tile, which draw 96 needs.
 GATES_BUILD := $(SURVIVORS_BUILD)/gates
-GATE_PROOFS := tile_31 tile_92 tile_96 tile_seed2_113 tile_seed3_90 tile_seed3_97
+GATE_PROOFS := tile_31 tile_107 tile_92 tile_96 tile_seed2_113 tile_seed3_90 tile_seed3_97
 
 .PHONY: gate_enable reset_rules $(GATE_PROOFS) survivors-gates-seen-failing
 

@@ -12,6 +12,11 @@ MUTATIONS = {
     "tile_31": ("rtl/mxu_tile.sv",
                 "input_float_update <= in_valid && in_fmt != FMT_INT8;",
                 "input_float_update <= 1'b1;"),
+    # tile draw 107 of release 1.3.1: in_valid stuck at 1 in 'in_valid && in_fmt == FMT_INT8', so the
+    # M1 integer gate opens in every cycle that the held format is INT8
+    "tile_107": ("rtl/mxu_tile.sv",
+                 "input_integer_update <= in_valid && in_fmt == FMT_INT8;",
+                 "input_integer_update <= in_fmt == FMT_INT8;"),
     # tile draw 92: multiply_float_update stuck at 1, so the A1 float gate opens in every cycle
     "tile_92": ("rtl/mxu_tile.sv",
                 "pair_float_update <= multiply_float_update;",
