@@ -418,7 +418,9 @@ finding.
      - ``make signoff`` runs the 800 MHz levels with ``--release`` and the
        900 MHz ones without. The 900 MHz grade is not signed off: one run of
        the locked bench fails at 1.111 ns for a reason in the bench (tb
-       pending list; Release 1.3 speed grade record).
+       pending list; Release 1.3 speed grade record). Release 1.3.1 corrects
+       the bench and runs all four levels with ``--release`` (rows B1 to B4
+       below).
    * - H1
      - Release 1.2 was signed off without ``--release``, where the tile's
        mutant draw with the unit bench alone was 25 of 30, below the bar.
@@ -448,3 +450,71 @@ finding.
        from 58.2 ps (release 1.2) to 4.1 ps, and the top's setup at 1.25 ns
        from +181.7 to +308.8 ps (run top-r21), with the gate's enable no
        longer among the worst paths.
+
+Release 1.3.1
+-------------
+
+The plan for release 1.3.1, which signs off the 900 MHz grade by correcting
+the bench's register-port calibrations, was reviewed by reading against the
+requirements, the plan and the release 1.3 bench and register port; the
+review worked the crossing's edges at clock ratios of 4 and 4.5 and ran
+nothing. Each row names the run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A ``reg_ack`` check counted in clk edges from e1 would still fail the
+       right design at 900 MHz: ``reg_ack`` rises at R + 15 ns, 13 clk
+       edges after e1 where e1 comes less than 0.557 ns after R and 12
+       otherwise, and the two parities of ``reg_clk`` put e1 half a clk
+       period apart. At 1.25 ns it is 11 edges for every phase.
+     - high
+     - The write's delay from e1 stays a fixed clk-edge check through the
+       ERROR threshold; ``reg_ack`` is checked in ``reg_clk`` edges from R,
+       three at both grades, and not at all in the drift trials.
+     - ``+test=reserved+updates_clear`` at 1.25 and 1.111 ns, run bench-c1
+       and sign-off's bench, gate-level and coverage runs of the release run
+       (tiles tile-r11, tops top-r25): "reg_ack rises 3 reg_clk edges after
+       the sampling edge" at both grades. A register-port synchronizer one
+       stage longer fails it ("reg_ack rose 4 reg_clk edges after the
+       sampling edge, not 3"; Release 1.3.1 bench correction record).
+   * - B2
+     - ``test_reserved`` took its threshold from 40 single operations timed
+       from the raise and applied it to one stream trial; at 1.111 ns a
+       stream trial of the other parity is off by one (release 1.3's
+       coverage build: ERROR 0x80000025 against 0x80000024).
+     - high
+     - Both calibrations, in ``test_reserved`` and in ``clear_trial``,
+       measure from e1 and sweep consecutive offsets from it.
+     - bench-c1 and the release run: "reserved operations from 2 cycles
+       after e1 count after the clear" at both grades, the stream trial
+       exact; the sweeps fail a trial that misses its planned offset.
+   * - B3
+     - Clock offsets cannot keep a clk edge off R: the ERROR drift trials
+       leave clk at whatever phase they reached, and at 1.111 ns the phase
+       slides from cycle to cycle, so failing a trial with a clk edge at R
+       would fail the right design.
+     - medium
+     - Such a trial is judged with the two-cycle bound; one clk low phase is
+       stretched before each fixed-phase trial so that R lies a quarter
+       period after a clk edge.
+     - bench-c1 and the release run at both grades (no fixed-phase trial met
+       an edge at R); probe runs with the stretch off at 1.2 ns met seven
+       such trials and judged them within the bound. With every trial forced
+       onto an edge the sweep cannot find the write cycle, which is why the
+       stretch stays (Release 1.3.1 bench correction record, section
+       Weaknesses).
+   * - B4
+     - New bench runs cannot be added: design.json lists twelve, sign-off's
+       maximum, and an extra bench does not count at the release bars.
+     - low
+     - The UPDATES drift trials sit inside ``+test=reserved+updates_clear``.
+     - sign-off's design check of all four levels in the release run, with
+       design.json's twelve runs unchanged.

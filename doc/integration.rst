@@ -16,12 +16,14 @@ same outline and pins, which lowers the unit's power (section Changes in
 release 1.2). Release 1.3 re-implements the unit for two speed grades, 800
 MHz and 900 MHz, from RTL that now holds the update counter, with the same
 function, ports, outline, pins, bumps and tile abstract (section Changes in
-release 1.3). ID and IDCODE keep their 1.1 values. **The 800 MHz grade is
-signed off; the 900 MHz grade is not**: its timing, power, drop and layout
-checks pass, but one run of the locked bench fails at the 900 MHz clock for
-a reason in the bench (section Limits of this release). The measured figures
-below come from the release run of release 1.3 (Release 1.3 speed grade
-record), unless a section names another run.
+release 1.3). ID and IDCODE keep their 1.1 values. Release 1.3.1 corrects
+the testbench's register-port trials, which failed at the 900 MHz clock for
+a reason in the bench, and changes nothing in the design: its layout is
+release 1.3's (section Changes in release 1.3.1). **Both grades, 800 MHz and
+900 MHz, are signed off.** The measured figures below come from the release
+run of release 1.3.1 (runs tile-r11, top-r25 and flat-8, Release 1.3.1 run
+record), which rebuilt release 1.3's layout with the same figures, unless a
+section names another run.
 
 Outline and pins
 ----------------
@@ -109,7 +111,7 @@ the unit has no clock multiplexer.
 
 The insertion is counted from the unit's clock pin to the clock pins of the
 registers that ports feed or that feed ports. It was measured by the clock
-report (``make clock-report-top``) on the routed top of run top-r22 with its
+report (``make clock-report-top``) on the routed top of run top-r25 with its
 extracted parasitics; the grade does not change it, because both grades use
 one database. The top's clock tree is built of SLVT buffers, and the
 operand link's clock gate takes the tree net that brings its registers to
@@ -249,8 +251,9 @@ Hand-off views
 
 ``make handoff`` writes the views of the tile and of the top into one
 folder, from the routed databases, and reads each back. The timing views
-and constraints are written at the 900 MHz grade's clk period, for which the
-layout was built. The table gives what each view was checked against.
+are written at the 900 MHz grade's clk period, for which the layout was
+built, and the constraints for each mode at each grade. The table gives what
+each view was checked against.
 
 .. list-table::
    :header-rows: 1
@@ -274,8 +277,9 @@ layout was built. The table gives what each view was checked against.
      - timing of each level at its ports, one corner a file
      - the tile's views time the top in sign-off, and the flat timing across
        the levels, with each tile by its routed netlist, passes in every mode
-       (setup +38.6 ps at SS, hold +6.3 ps at FF, release run). The top's are compared
-       with the routed top's own timing at its ports by ``make handoff``.
+       (setup at SS +181.5 ps at 800 MHz and +42.5 ps at 900 MHz, hold at FF
+       +7.4 ps; run flat-8). The top's are compared with the routed top's own
+       timing at its ports by ``make handoff``.
    * - Verilog
      - the routed netlist of each level
      - sign-off's equivalence to the synthesized netlist and to the RTL,
@@ -284,11 +288,14 @@ layout was built. The table gives what each view was checked against.
      - parasitics extracted from the routed layout
      - sign-off's parasitics check (every loaded net annotated)
    * - SDC
-     - one file for each mode (func, mbist, shift), written by the timer as
-       plain SDC
+     - one file for each mode and grade, written by the timer as plain SDC:
+       ``_func_800`` and ``_mbist_800`` with clk at 1.25 ns, ``_func_900``
+       and ``_mbist_900`` at 1.111 ns, and ``_shift`` at 10 ns for both
+       grades (the tile has no mbist mode)
      - written from the constraints that sign-off's sdc check holds to the
        specification (periods, uncertainty, budgets, drivers and loads), and
-       read back in the timer by ``make handoff``
+       read back in the timer by ``make handoff``, which also holds clk's
+       period in each file to its grade
    * - Databases
      - the routed database and DEF of each level
      - the source of every other view
@@ -371,6 +378,24 @@ grade's workload power, are:
 
 .. include:: generated/tile_changes.rst
 
+Changes in release 1.3.1
+------------------------
+
+Release 1.3.1 changes no RTL, constraint, floorplan or flow setting, so the
+tile and the top are release 1.3's layouts and every layout figure stands.
+It corrects the testbench's register-port trials, which measured a write
+from the moment the bench raised ``reg_req`` and so assumed one phase of
+``clk`` against ``reg_clk``, and now measure it from the first ``clk`` edge
+after the ``reg_clk`` edge that samples the request. The cycle in which a
+register write is performed, and what ERROR and UPDATES read where a clear
+meets a drop or an update, are now given in the interface description
+(section Register port). The chip sees two changes:
+
+* both grades are signed off, with the same views;
+* the hand-off holds the constraints of each mode for each grade
+  (``_func_800``, ``_mbist_800``, ``_func_900``, ``_mbist_900`` and
+  ``_shift``), where release 1.3 gave only the 900 MHz grade's.
+
 Estimates
 ---------
 
@@ -394,21 +419,9 @@ as estimates wherever they appear.
 Limits of this release
 ----------------------
 
-**The 800 MHz grade is signed off; the 900 MHz grade is not.** The tile and
-the top end ``SIGNOFF PASS`` at 800 MHz with the release bars. At 900 MHz both
-end ``SIGNOFF OPEN``: timing, clocks, power, drop, DRC, LVS and equivalence
-pass on the same database, but the locked testbench's run
-``+test=reserved+updates_clear`` fails with clk at 1.111 ns, because its
-register-port trials expect a write to land a fixed number of ``clk`` edges
-after its request, which holds only while ``reg_clk``'s 5 ns period is a
-whole number of ``clk`` periods. The register port is an asynchronous
-crossing, and at 900 MHz a write lands 15 or 16 edges after its request by
-phase. A chip that runs the unit at 900 MHz takes it with that run open.
-
-The hand-off constraints are the 900 MHz grade's, for which the layout was
-built; the 800 MHz grade is the same constraint files with ``CLK_PERIOD_PS``
-at 1250, and the port budgets are the same absolute figures. The figures
-through the SRAM macros, the SRAMs' power and their empty layout are
+Both grades are signed off: the tile and the top end ``SIGNOFF PASS`` with
+the release bars at 800 MHz and at 900 MHz, on the same database. The
+figures through the SRAM macros, the SRAMs' power and their empty layout are
 estimates as listed above. Crosstalk is estimated from sign-off's extracted
 coupling (Release 1.3 speed grade record) and not analysed by a noise tool:
 neither the kit's timing views nor sign-off model it, and the router's

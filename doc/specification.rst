@@ -830,6 +830,19 @@ spread's early end. Before global routing, a check of the built tree at SS
 their mean and ``op_ready``'s registers at 280 ps at most, and the routing
 does not start if either is missed.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 changes no RTL and no implementation setting; both grades are
+release 1.3's layout. The register port's write cycle, which release 1.3
+gave only as an order of events, is now stated with its window by phase
+(interface description, section Register port): a write ends at the third
+``clk`` edge after e1, the first ``clk`` edge after the ``reg_clk`` edge that
+samples the request, or one cycle later near an edge, and ``reg_ack`` rises
+at the third ``reg_clk`` edge after the sampling edge (the fourth at 800 MHz
+where the write takes the later cycle). The testbench checks the register
+port against this statement at both grades.
+
 Sizes and figures
 -----------------
 

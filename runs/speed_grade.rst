@@ -255,7 +255,9 @@ we ran the same test in the simulator on the RTL with clk at 1.25 ns and at
 1.0 ns (four and five clk cycles a ``reg_clk`` cycle), and it passed both;
 at 1.111 ns (4.5) the request falls at two phases of clk in turn, and the
 two-flop synchronizer of the asynchronous register port lands the write 15
-or 16 edges after it. The design cannot make that delay fixed, and the bench
+or 16 edges after it. [Wrong, marked in release 1.3.1: 15 or 16 is the count
+of ``reg_ack``; the write lands 6 or 7 edges after the raise (Release 1.3.1
+bench correction record).] The design cannot make that delay fixed, and the bench
 is locked, so the run stays in and is listed in tb/pending with its message,
 with its gate-level runs, the coverage build and the mutant check that
 needs it. Both 900 MHz levels therefore end SIGNOFF OPEN and run without the
