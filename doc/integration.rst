@@ -291,7 +291,10 @@ each view was checked against.
      - one file for each mode and grade, written by the timer as plain SDC:
        ``_func_800`` and ``_mbist_800`` with clk at 1.25 ns, ``_func_900``
        and ``_mbist_900`` at 1.111 ns, and ``_shift`` at 10 ns for both
-       grades (the tile has no mbist mode)
+       grades (the tile has no mbist mode). The top's shift file keeps the
+       900 MHz grade's bounds on ``trst_n`` and on the crossings between
+       ``tck`` and ``clk`` (1.111 ns), which are the tighter and so hold at
+       800 MHz too.
      - written from the constraints that sign-off's sdc check holds to the
        specification (periods, uncertainty, budgets, drivers and loads), and
        read back in the timer by ``make handoff``, which also holds clk's

@@ -87,3 +87,6 @@ top-r23,whole sign-off,310.4,0,6.9,0,0,1369.9,8473,release 1.3 run at 3aabbc9; r
 flat-6,flat timing,181.5,0,7.4,not run,not run,not applicable,not applicable,release 1.3 run: top-r23 with eight tile-r9 tiles; every mode at 800 MHz; at 900 MHz setup +42.5 and hold +7.4
 tile-r10,whole sign-off,189.2,0,7.2,0,0,1973.5,13837,release 1.3.1 development run at bf9920c: corrected bench; rebuilds tile-r9 unchanged; mxu_tile and mxu_tile_900 SIGNOFF PASS with --release (+189.2 / +50.2 ps); mutants 26/30 and 17/20 at both grades (new control survivor 107 proved)
 top-r24,whole sign-off,310.4,0,6.9,0,0,1369.9,8473,release 1.3.1 development run at bf9920c: rebuilds top-r23 unchanged; mxu_top and mxu_top_900 SIGNOFF PASS with --release (+310.4 / +179.4 ps); both counter clear faults caught at each grade; mutants 29/30 and 18/20
+tile-r11,whole sign-off,189.2,0,7.2,0,0,1973.5,13837,release 1.3.1 run at a1b0bdc from a clean checkout; rebuilds tile-r9 unchanged; mxu_tile and mxu_tile_900 SIGNOFF PASS with --release comparing the record (+189.2 / +50.2 ps); mutants 26/30 and 17/20 at both grades
+top-r25,whole sign-off,310.4,0,6.9,0,0,1369.9,8473,release 1.3.1 run at a1b0bdc; rebuilds top-r23 unchanged; mxu_top and mxu_top_900 SIGNOFF PASS with --release comparing the record (+310.4 / +179.4 ps); both counter clear faults caught at each grade
+flat-8,flat timing,181.5,0,7.4,not run,not run,not applicable,not applicable,release 1.3.1 run: top-r25 with eight tile-r11 tiles; every mode at 800 MHz; at 900 MHz setup +42.5 and hold +7.4
