@@ -2,6 +2,7 @@
 module mxu_link (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        early_rst_n,
   input  logic                        scan_en,
   input  logic                        op_valid,
   input  logic [2:0]                  op_cmd,
@@ -40,7 +41,9 @@ module mxu_link (
   logic                        room_for_one;
   logic                        room_for_two;
 
-  assign accept = op_valid && ready_q;
+  // The port shows ready_q gated by the early reset, so the link takes an
+  // operation only at an edge at which the port shows op_ready at 1.
+  assign accept = op_valid && ready_q && early_rst_n;
 
   // Operation fields
   mxu_clock_gate u_clock_gate (

@@ -7,6 +7,7 @@
 module mxu_register_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        reg_early_rst_n,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [5:0]  reg_addr,
@@ -58,7 +59,10 @@ module mxu_register_port (
     seen_delay_q <= seen_sync;
   end
 
-  assign take = reg_rst_n && reg_req && !request_q && !acknowledge_q && !served_sync && !seen_sync && !seen_delay_q;
+  // A request is taken only while the early reg_clk reset is released. It
+  // asserts at once, as reg_ack falls at the port, and releases with the late
+  // reset, which clears the handshake flops.
+  assign take = reg_early_rst_n && reg_req && !request_q && !acknowledge_q && !served_sync && !seen_sync && !seen_delay_q;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin

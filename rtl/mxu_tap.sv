@@ -1,9 +1,10 @@
 // IEEE 1149.1 TAP controller with a 4-bit instruction register, IDCODE, BYPASS
 // and two BIST instructions. The instruction register and tdo change on the
 // falling edge of tck, and the state, the instruction and the BIST request
-// are reset by trst_n at once (the top releases it on tck). An Update-DR of MBIST_START raises a request
-// level that is held until the BIST controller's acknowledge returns, and
-// MBIST_STATUS captures the controller's status through synchronizers.
+// are reset by trst_n at once (the top releases it on tck). An Update-DR of
+// MBIST_START raises a request level that is held until the BIST
+// controller's acknowledge returns, and MBIST_STATUS captures the
+// controller's status through synchronizers.
 module mxu_tap (
   input  logic       tck,
   input  logic       trst_n,
@@ -48,14 +49,12 @@ module mxu_tap (
   logic [3:0]  instruction_shift_q;
   logic [31:0] data_shift_q;
   logic        tdo_q;
-  logic        pending_q;
   logic        request_q;
   logic        acknowledge_sync;
   logic        done_sync;
   logic        busy_sync;
   logic [2:0]  fail_sync;
   logic        start_update;
-  logic        handshake;
   logic [7:0]  status;
 
   // State machine
@@ -109,7 +108,7 @@ module mxu_tap (
   end
 
   // Data registers, sharing one shift register
-  assign status = {3'd0, fail_sync, busy_sync || handshake, done_sync && !handshake};
+  assign status = {3'd0, fail_sync, busy_sync || request_q, done_sync && !request_q};
 
   always_ff @(posedge tck) begin
     if (state_q == CAPTURE_DR) begin
@@ -141,37 +140,28 @@ module mxu_tap (
 
   assign tdo = tdo_q;
 
-  // BIST request. An Update-DR raises the request at once, or waits as
-  // pending while an earlier acknowledge is still up, and one that comes while
-  // a request is up is ignored.
+  // BIST request. An Update-DR raises the request level, which falls once
+  // the acknowledge returns. An Update-DR while the request or its
+  // acknowledge is still up is ignored and leaves nothing behind.
   mxu_sync u_sync_acknowledge (
     .clk(tck),
     .d(bist_acknowledge),
     .q(acknowledge_sync)
   );
 
-  assign start_update = state_q == UPDATE_DR && instruction_q == MBIST_START && !request_q;
+  assign start_update = state_q == UPDATE_DR && instruction_q == MBIST_START && !acknowledge_sync;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
-      pending_q <= 1'b0;
       request_q <= 1'b0;
+    end else if (request_q) begin
+      request_q <= !acknowledge_sync;
     end else begin
-      if (pending_q) begin
-        pending_q <= acknowledge_sync;
-      end else begin
-        pending_q <= start_update && acknowledge_sync;
-      end
-      if (request_q) begin
-        request_q <= !acknowledge_sync;
-      end else begin
-        request_q <= (pending_q || start_update) && !acknowledge_sync;
-      end
+      request_q <= start_update;
     end
   end
 
   assign bist_request = request_q;
-  assign handshake = pending_q || request_q;
 
   // BIST status
   mxu_sync u_sync_done (

@@ -154,13 +154,14 @@ module mxu_top (
   );
 
   // Link input register
-  // The link samples op_valid against its own ready flag. Between the early
-  // reset and the late one it may take an operation that the port refused,
-  // but the late reset clears it before it can issue. Gating op_valid with
-  // the early reset instead would bring an asynchronous reset to D pins.
+  // The link takes op_valid against its ready flag and the early reset, the
+  // two terms that op_ready shows at the port, so no operation is taken at
+  // an edge at which the port refuses. The early reset is a synchronizer
+  // output, so no reset port reaches a register's D pin in func or mbist.
   mxu_link u_link (
     .clk(clk),
     .rst_n(main_rst_n),
+    .early_rst_n(main_early_rst_n),
     .scan_en(scan_en),
     .op_valid(op_valid),
     .op_cmd(op_cmd),
@@ -540,6 +541,7 @@ module mxu_top (
   mxu_register_port u_register_port (
     .reg_clk(reg_clk),
     .reg_rst_n(register_rst_n),
+    .reg_early_rst_n(register_early_rst_n),
     .reg_req(reg_req),
     .reg_we(reg_we),
     .reg_addr(reg_addr),

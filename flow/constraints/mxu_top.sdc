@@ -85,8 +85,9 @@ set_output_delay {*}$outside -max 560 [get_ports drain_*]
 set_output_delay {*}$outside -min 0 [get_ports drain_*]
 
 # Scan
-# scan_in enters a lockup latch and scan_out leaves one, so each gets half a
-# period. scan_en is free only in the flow's own mode. It switches only
+# scan_in and scan_out meet no lockup latch at the unit's ports (the latches
+# sit at the tiles' scan_in pins and at a segment's change of clock), and
+# each gets half a period. scan_en is free only in the flow's own mode. It switches only
 # around shifts at 10 ns, so the flow gives it the whole clk period.
 set_input_delay {*}$outside -max [expr {$period / 2}] [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
