@@ -118,23 +118,23 @@ operand link's clock gate takes the tree net that brings its registers to
 the tree's mean arrival (specification, section Release 1.3). Sign-off
 measures 5.5 ps from the mean at SS, against 62.5 ps at 800 MHz and 55.6 ps
 at 900 MHz. ``op_ready``'s registers are clocked at 261.9 to 262.2 ps at SS,
-inside the about 280 ps that the link's output budget allows at 900 MHz and
-the about 420 ps at 800 MHz (specification, sections Clock structure and
-Release 1.3).
+under the ceiling of about 280 ps at 900 MHz and 420 ps at 800 MHz
+(specification, sections Clock structure and Release 1.3).
 
-The port budgets count from the clock edge at the unit's pin, so the chip
-balances its clock tree to that pin and the insertion above is already
-inside the budgets.
+The port budgets count from the mean clock arrival at the unit's registers,
+and the port registers are clocked within a few ps of that mean. The chip
+therefore balances its clock tree to those registers, not to the unit's
+clock pins, and the insertion above is outside the budgets.
 
 Port budgets
 ------------
 
 The budget is the external delay that the constraints put on a port, counted
-from the clock edge at the unit's pin. The unit has the rest of the period,
-less 40 ps of setup uncertainty. The constraints drive every input with a
-BUFx2 and load every output with 5 fF, so a chip that drives a port more
-weakly or loads it more must time that port again. The port list itself is in
-the interface description, section Ports.
+from the mean clock arrival at the unit's registers (section Clocks). The
+unit has the rest of the period, less 40 ps of setup uncertainty. The
+constraints drive every input with a BUFx2 and load every output with 5 fF,
+so a chip that drives a port more weakly or loads it more must time that port
+again. The port list itself is in the interface description, section Ports.
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +178,8 @@ link and the drain are the tight ones, because the
 link comes from the vector register file across the core. The register port
 and the TAP have several nanoseconds to spare. All outputs of the unit come
 from registers, so no path runs through the unit from an input to an output,
-except from a reset port to ``op_ready``, ``drain_valid`` and ``reg_ack``.
+except from a reset port to ``op_ready``, ``drain_valid`` and ``reg_ack``,
+and from ``trst_n`` to ``tdo``.
 
 Resets
 ------
@@ -189,8 +190,10 @@ The chip may drive the three in any order and may reset one domain alone. No
 port accepts a transfer while the logic behind it is in reset, so the chip
 needs no sequencing between them. ``op_ready`` rises at the fifth rising
 ``clk`` edge after ``rst_n`` is released. The TAP leaves ``trst_n`` on the
-fourth rising ``tck`` edge after its release, so the chip's TAP controller
-holds ``tms`` at 1 for five ``tck`` cycles before it loads an instruction. What each reset does is given in the
+fourth rising ``tck`` edge after its release. The first four rising edges
+leave it in Test-Logic-Reset and the fifth follows ``tms``, so the chip's TAP
+controller holds ``tms`` at 1 for five ``tck`` cycles before it loads an
+instruction. What each reset does is given in the
 specification, section Clocks and resets, and what is seen at the ports in
 the interface description, section Resets. The accumulators are not reset.
 

@@ -16,11 +16,13 @@ Ports
 -----
 
 All outputs come from registers. ``op_ready``, ``drain_valid`` and
-``reg_ack`` are also gated by their domain's reset, which is the only path from
-an input to an output. The budget is the external delay that the constraints
-put on the port, counted from the clock edge at the port. The unit has the
-rest of the period, less 40 ps of setup uncertainty. The periods of each mode
-are in the specification, section Clocks and resets.
+``reg_ack`` are also gated by their domain's reset, and ``trst_n`` clears
+``tdo``'s register at once. These are the only paths from an input to an
+output. The budget is the external delay that the constraints put on the
+port, counted from the mean clock arrival at the unit's registers
+(integration notes, section Clocks). The unit has the rest of the period,
+less 40 ps of setup uncertainty. The periods of each mode are in the
+specification, section Clocks and resets.
 
 .. list-table::
    :header-rows: 1
@@ -205,13 +207,13 @@ are in the specification, section Clocks and resets.
      - 40
      - in
      - ``clk`` (shift)
-     - none set
+     - half the period
      - chain inputs
    * - ``scan_out``
      - 40
      - out
      - ``clk`` (shift)
-     - none set
+     - half the period
      - chain outputs
 
 Operand link
@@ -365,25 +367,31 @@ raised once ``reg_ack`` is 0.
      - 0
      - 0
 
-Each phase lasts one or more ``reg_clk`` cycles. At the nominal clocks
-``reg_ack`` rises about 5 ``reg_clk`` cycles after ``reg_req``, and a whole
-access takes about 8. A write has taken effect when
+Each phase lasts one or more ``reg_clk`` cycles. ``reg_ack`` rises at the
+third rising ``reg_clk`` edge after the edge that samples ``reg_req``, or at
+the fourth in the case given below, so in an idle port 3 to 5 cycles after
+``reg_req``. A whole access takes about 8. A write has taken effect when
 ``reg_ack`` rises, so a read that follows it returns the new value. A read
 returns the register's value at one ``clk`` cycle during the access.
 
 The write cycle. The unit samples ``reg_req`` at a rising ``reg_clk`` edge
 (the sampling edge) and passes it to ``clk`` through a two-register
 synchronizer. Call e1 the first rising ``clk`` edge after the sampling edge.
-A write is performed in the ``clk`` cycle that ends at e1 + 3, at any ratio
-of the two clocks, or one cycle later where the request reaches the
-synchronizer too close to e1. ``reg_ack`` rises at the third rising
-``reg_clk`` edge after the sampling edge, at 800 and at 900 MHz; at 800 MHz
-a write in the later cycle can end at a ``reg_clk`` edge, and ``reg_ack``
-then rises at the fourth. Counted from
-a rise of ``reg_req`` at a falling ``reg_clk`` edge, the write ends 6
-``clk`` edges later at 1.25 ns, and 6 or 7 at 1.111 ns, where ``reg_clk``'s
-period is 4.5 ``clk`` cycles and the phase alternates from one ``reg_clk``
-cycle to the next. Where a clear meets the counters:
+Where a ``clk`` edge coincides with the sampling edge, either it or the next
+can be e1, because ``clk``'s insertion is up to about 200 ps longer than
+``reg_clk``'s. A write is performed in the ``clk`` cycle that ends at
+e1 + 3, at any ratio of the two clocks, or one cycle later where the request
+reaches the synchronizer too close to e1, inside the first synchronizer
+flop's setup and hold window. Zero-delay simulation always takes the earlier
+cycle. ``reg_ack`` rises at the third rising ``reg_clk`` edge after the
+sampling edge, at 800 and at 900 MHz, for a read as for a write. At 800 MHz
+a write can end at a ``reg_clk`` edge, in the later cycle or where e1 comes
+a whole ``clk`` period after the sampling edge, and ``reg_ack`` then rises
+at the fourth. Counted from a rise of ``reg_req`` at a falling ``reg_clk``
+edge, the write ends 6 ``clk`` edges later at 1.25 ns, and 6 or 7 at
+1.111 ns, where ``reg_clk``'s period is 4.5 ``clk`` cycles and the phase
+alternates from one ``reg_clk`` cycle to the next. Where a clear meets the
+counters:
 
 - ERROR: a reserved operation accepted at e1 + 2 is dropped in the write's
   cycle and counts after the clear (ERROR reads 0x80000001); one accepted at
@@ -411,8 +419,12 @@ cycle to the next. Where a clear meets the counters:
      - STATUS
      - read
      - 0x00000001
-     - bit 0: queue and pipeline empty. Bit 1: BIST holds the macros. Bits
-       14:8: queue occupancy (0 to 64). Other bits 0.
+     - bit 0: queue and pipeline empty, 1 when every accepted operation has
+       issued, written its accumulator and returned its last drain beat, or
+       been dropped as reserved (the link input register included). Bit 1:
+       BIST holds the macros. Bits 14:8: queue occupancy (0 to 64), the
+       operations in the queue that have not issued, not counting the one
+       in the link input register. Other bits 0.
    * - 0x02
      - ERROR
      - read, write clears
@@ -476,10 +488,13 @@ register, and EXTEST and SAMPLE/PRELOAD are not implemented.
      - 32 bits, 0x16D78001 (version 1, part 0x6D78, manufacturer field 0)
    * - MBIST_START
      - 1000
-     - 1 bit. Each Update-DR requests one BIST run, whatever bit was shifted.
+     - 1 bit, captures 0. Each Update-DR requests one BIST run, whatever bit
+       was shifted. The request is made at the rising ``tck`` edge that
+       leaves Update-DR.
    * - MBIST_STATUS
      - 1001
-     - 8 bits, captured in Capture-DR
+     - 8 bits, captured in Capture-DR. A Capture-DR shows the controller's
+       status of two ``tck`` cycles earlier.
    * - BYPASS
      - 1111 and every other code
      - 1 bit, captures 0
@@ -508,7 +523,9 @@ A tester runs the BIST as follows.
 
 1. Reset the TAP with ``trst_n`` followed by five ``tck`` cycles at ``tms`` =
    1, or with the five cycles alone. The TAP leaves ``trst_n`` on the fourth
-   rising edge of ``tck``. The instruction register then holds IDCODE.
+   rising edge of ``tck``. The first four rising edges leave it in
+   Test-Logic-Reset, and the fifth follows ``tms``. The instruction register
+   then holds IDCODE.
 2. Optionally scan the data register and check that 0x16D78001 comes out, to
    confirm the connection.
 3. Load MBIST_START (1000) into the instruction register.
@@ -544,8 +561,10 @@ clears. The table gives what is seen at the ports.
        falls. No transfer takes place. A register access waits.
      - ``op_ready`` rises at the fifth rising ``clk`` edge after ``rst_n``
        rises (the sixth if the release is too close to an edge for the
-       synchronizer). STATUS, ERROR and SCRATCH read their reset values, and
-       a BIST run that was under way has been aborted.
+       synchronizer, inside the first synchronizer flop's recovery and
+       removal window, which never happens in zero-delay simulation).
+       STATUS, ERROR and SCRATCH read their reset values, and a BIST run
+       that was under way has been aborted.
    * - ``reg_rst_n``
      - ``reg_ack`` is 0 from the moment ``reg_rst_n`` falls. No request is
        taken.
@@ -554,7 +573,9 @@ clears. The table gives what is seen at the ports.
    * - ``trst_n``
      - The TAP is in Test-Logic-Reset and ``tdo`` is 0.
      - The instruction register holds IDCODE. A BIST run that was under way
-       has been aborted, and ``op_ready`` returns as after any run.
+       has been aborted, and the run's hold on ``op_ready`` ends by the
+       fourth rising ``clk`` edge after ``trst_n`` falls, whatever ``tck``
+       does.
 
 The operand link and drain do not see ``reg_rst_n`` or ``trst_n``, apart from
 the aborted run. The register port does not see ``trst_n``. The TAP
@@ -648,7 +669,8 @@ table gives the outcome, or says that the order is free.
    * - A BIST request while a run is busy, including a second Update-DR
        before the first is acknowledged
      - Ignored. The run under way continues and reports as usual.
-   * - A BIST request while the main domain is in reset
+   * - A BIST request made while ``rst_n`` is low, or before the second
+       rising ``clk`` edge after it rises
      - Lost. Status reads done 0 and busy 0, and the tester requests again.
    * - A main reset or ``trst_n`` during a run
      - The run is aborted and the macros are released. done and busy read 0.

@@ -148,7 +148,8 @@ exactly, and the RTL must match it bit for bit.
 7. Special values, in order of precedence: the result is NaN if any operand of
    the step is NaN, if a product is infinity times zero, or if the step adds
    infinities of opposite sign. Otherwise it is infinity if any operand is
-   infinite, with that operand's sign. A NaN result is always written as the
+   infinite, with that operand's sign, and an infinite product has the
+   exclusive OR of its factors' signs. A NaN result is always written as the
    canonical NaN, 0x7FC00000.
 8. INT8: ``acc + x0*y0 + x1*y1`` in two's complement, modulo 2^32. SET writes
    ``x0*y0 + x1*y1`` sign-extended.
@@ -356,8 +357,9 @@ so no reset port reaches a data pin of any register in func or mbist. In
 shift the reset ports reach the synchronous resets only through the AO22s.
 The TAP has a synchronizer of the same kind on ``tck``. ``trst_n`` resets the
 TAP at once, and the TAP leaves reset on the fourth rising edge of ``tck``
-after ``trst_n`` rises, so a tester holds ``tms`` at 1 for five ``tck``
-cycles after the reset before it loads an instruction.
+after ``trst_n`` rises. The first four rising edges leave it in
+Test-Logic-Reset and the fifth follows ``tms``, so a tester holds ``tms`` at 1
+for five ``tck`` cycles after the reset before it loads an instruction.
 
 .. list-table::
    :header-rows: 1
@@ -522,13 +524,21 @@ Hold buffers for that gap would number 500 to 1,300. We clock the macros'
 clock pins about 40 ps ahead of the queue flops instead, which costs the
 queue flops 40 ps of setup slack that they have to spare.
 
-The link's 680 ps output budget (interface description, Ports) leaves
-1250 - 680 - 40 = 530 ps for the clock insertion at the ``op_ready`` register,
-its clock-to-output delay, the reset gate and the wire to the port. With
-about 110 ps for the last three, the clock insertion at the port registers
-must stay under about 420 ps. The drain's budget leaves 650 ps in the same
-way, so the link sets the limit. At 900 MHz the same sum leaves 391 ps and a
-ceiling of about 280 ps (section Release 1.3).
+The port budgets count from the mean clock arrival at the unit's registers
+(integration notes, section Clocks). The link's 680 ps output budget
+(interface description, Ports) leaves 1250 - 680 - 40 = 530 ps after that
+mean for any lag of the ``op_ready`` register's clock behind it, its
+clock-to-output delay, the reset gate and the wire to the port. With about
+110 ps for the last three, the register may lag the mean by about 420 ps, or
+by about 280 ps at 900 MHz, where the same sum leaves 391 ps. Sign-off holds
+the port registers within 62.5 ps of the mean (55.6 ps at 900 MHz), so on
+this reference the budget does not limit the insertion itself. The top still
+keeps the insertion at the ``op_ready`` registers under those figures
+(section Release 1.3). ``op_ready`` then meets its budget even counted from
+the clock edge at the unit's pin, so a chip register that captures it may
+take its clock up to the whole insertion earlier than the unit's registers.
+The drain's budget leaves 650 ps in the same way, so the link sets the
+ceiling.
 
 Modes
 ~~~~~

@@ -139,10 +139,13 @@ registers shift least significant bit first.
      - 32 bits, 0x16D78001
    * - MBIST_START
      - 1000
-     - 1 bit. Each Update-DR requests one BIST run, whatever bit was shifted.
+     - 1 bit, captures 0. Each Update-DR requests one BIST run, whatever bit
+       was shifted. The request is made at the rising ``tck`` edge that
+       leaves Update-DR.
    * - MBIST_STATUS
      - 1001
-     - 8 bits, captured in Capture-DR
+     - 8 bits, captured in Capture-DR. A Capture-DR shows the controller's
+       status of two ``tck`` cycles earlier.
    * - BYPASS
      - 1111 and every other code
      - 1 bit, captures 0
@@ -179,7 +182,9 @@ The tester runs the BIST with ``clk`` at 800 MHz, ``scan_en`` and
 
 1. Reset the TAP with ``trst_n`` followed by five ``tck`` cycles at ``tms`` =
    1, or with the five cycles alone. The TAP leaves ``trst_n`` on the fourth
-   rising edge of ``tck``. The instruction register then holds IDCODE.
+   rising edge of ``tck``. The first four rising edges leave it in
+   Test-Logic-Reset, and the fifth follows ``tms``. The instruction register
+   then holds IDCODE.
 2. Optionally scan the 32-bit data register and check that 0x16D78001 comes
    out.
 3. Load MBIST_START (1000) into the instruction register.
