@@ -65,10 +65,10 @@
       "+test=hazards+arith",
       "+test=reserved+updates_clear",
       "+test=regport+updates",
-      "+test=bist",
+      "+test=bist+bist_ignored",
       "+test=bist_fault+scan_mode +sram_fault=2:58:41:0",
-      "+test=reset_main+updates_reset_main",
-      "+test=reset_reg+updates_reset_reg",
+      "+test=reset_main+updates_reset_main+reset_link",
+      "+test=reset_reg+updates_reset_reg+reset_register_take",
       "+test=reset_tap+updates_reset_tap",
       "+test=random +seed=1"
     ]
