@@ -59,3 +59,22 @@ fails = "bench:run/test=reserved+updates_clear"
 name = "updates_clear_late"
 patch = "tests/faults/updates_clear_late.patch"
 fails = "bench:run/test=reserved+updates_clear"
+
+# The three handshakes of release 1.3.2, each with its release 1.3.1 form:
+# an ignored BIST request kept as pending, the link taking op_valid at the
+# first edge of a main reset, and the register port taking a request in the
+# first two reg_clk cycles of reg_rst_n
+[[fault]]
+name = "bist_request_held"
+patch = "tests/faults/bist_request_held.patch"
+fails = "bench:run/test=bist+bist_ignored"
+
+[[fault]]
+name = "link_accept_in_reset"
+patch = "tests/faults/link_accept_in_reset.patch"
+fails = "bench:run/test=reset_main+updates_reset_main+reset_link"
+
+[[fault]]
+name = "register_take_in_reset"
+patch = "tests/faults/register_take_in_reset.patch"
+fails = "bench:run/test=reset_reg+updates_reset_reg+reset_register_take"
