@@ -489,8 +489,8 @@ register, and EXTEST and SAMPLE/PRELOAD are not implemented.
    * - MBIST_START
      - 1000
      - 1 bit, captures 0. Each Update-DR requests one BIST run, whatever bit
-       was shifted. The request is made at the rising ``tck`` edge that
-       leaves Update-DR.
+       was shifted, unless it is ignored (section Requests that meet). The
+       request is made at the rising ``tck`` edge that leaves Update-DR.
    * - MBIST_STATUS
      - 1001
      - 8 bits, captured in Capture-DR. A Capture-DR shows the controller's
@@ -656,19 +656,32 @@ table gives the outcome, or says that the order is free.
    * - A register access during a main reset
      - Performed once. A request that reaches the main-clock side during the
        reset is performed after it ends, so a SCRATCH write then survives the
-       reset. One performed before ``rst_n`` fell is cleared by it. Which of
-       the two applies to a request near the edge is free.
+       reset. One whose write cycle (e1 + 3) ends before ``rst_n`` falls or
+       at one of the first three rising ``clk`` edges after the fall is
+       acknowledged, and the reset clears what it wrote. A later one waits
+       and is performed at the sixth rising ``clk`` edge after ``rst_n``
+       rises, one edge after ``op_ready`` rises.
    * - ``reg_rst_n`` during an access
      - No ``reg_ack`` is given. The access is performed once with its own
-       address, data and direction, or not at all, and the requester reads
-       back to find out. A ``reg_req`` still at 1 when the reset ends counts
+       address, data and direction, in its usual cycle ending at e1 + 3, or
+       not at all, and the requester reads back to find out. At the grades'
+       clocks it is performed if ``reg_rst_n`` falls after the sampling edge
+       and not taken if it falls before. A ``reg_req`` still at 1 when the reset ends counts
        as a new request.
    * - A BIST request with operations queued or in flight
      - ``op_ready`` falls. All accepted operations complete and return their
        beats before the macros are taken.
    * - A BIST request while a run is busy, including a second Update-DR
        before the first is acknowledged
-     - Ignored. The run under way continues and reports as usual.
+     - Ignored, and nothing of it is kept, with ``tck`` running or stopped and
+       across a reset of either domain. The run under way continues and
+       reports as usual. With ``tck`` at 25 MHz or slower, an Update-DR
+       whose request edge comes 4 or 5 rising ``tck`` edges after the
+       previous request's is before the acknowledge. MBIST_STATUS reads busy
+       while the previous request is up, its first three ``tck`` edges. Where
+       that request came in the last cycles of a run, the status reads done
+       1 and busy 0 from its fourth edge on, and the ignored Update-DR
+       changes nothing.
    * - A BIST request made while ``rst_n`` is low, or before the second
        rising ``clk`` edge after it rises
      - Lost. Status reads done 0 and busy 0, and the tester requests again.

@@ -344,8 +344,10 @@ Each reset port enters its own synchronizer, two flops with an asynchronous
 reset, so the synchronized reset asserts at once. It then passes two more
 plain flops, and that late reset is the only one that synchronous resets,
 enables and the register handshake use, so no register samples a reset that
-asserted in the middle of its cycle. The early reset only gates port outputs
-(``op_ready``, ``drain_valid``, ``reg_ack``). It releases together with the
+asserted in the middle of its cycle. The early reset gates the port outputs
+(``op_ready``, ``drain_valid``, ``reg_ack``). At the link and at the register
+port it also gates the decision to take an input, so that neither takes one
+at an edge at which its port refuses. It releases together with the
 late one, on the fourth clock edge after the port releases, so that a reset
 pulse shorter than a cycle cannot show stale port values. ``op_ready`` then
 rises at the fifth edge. Under ``scan_mode`` the reset port replaces both
@@ -424,7 +426,8 @@ The request crosses from ``tck`` to ``clk`` as a level that the TAP holds
 until the BIST controller's acknowledge comes back. The controller starts on
 the rising edge of the synchronized request. After a main-domain reset it
 takes the request's current level as already seen, so a request held across
-that reset does not start a second run.
+that reset does not start a second run. An Update-DR that comes while the
+request or its acknowledge is still up is ignored and leaves nothing behind.
 
 A run first drops ``op_ready``, then waits until the link register, queue,
 pipeline and drain are empty, then takes the three macros and runs March C-

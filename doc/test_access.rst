@@ -140,8 +140,9 @@ registers shift least significant bit first.
    * - MBIST_START
      - 1000
      - 1 bit, captures 0. Each Update-DR requests one BIST run, whatever bit
-       was shifted. The request is made at the rising ``tck`` edge that
-       leaves Update-DR.
+       was shifted, unless it is ignored (interface description, section
+       Requests that meet). The request is made at the rising ``tck`` edge
+       that leaves Update-DR.
    * - MBIST_STATUS
      - 1001
      - 8 bits, captured in Capture-DR. A Capture-DR shows the controller's
