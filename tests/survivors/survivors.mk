@@ -291,7 +291,7 @@ survivors-gates-seen-failing: $(GATES_BUILD)/mxu_pkg.sv $(GATES_BUILD)/original.
 # tap_reset_99 runs the TAP and both synchronizers under the clock ratio.
 DATAPATH_BUILD := $(SURVIVORS_BUILD)/datapath
 BIST_PROOFS := queue_reads_94 tap_reset_99
-DATAPATH_PROOFS := pair_seed2_14 pair_seed3_5 round_seed2_16 round_seed3_21
+DATAPATH_PROOFS := pair_seed2_14 pair_seed3_5 pair_top132_2 round_seed2_16 round_seed3_21
 
 .PHONY: $(BIST_PROOFS) $(DATAPATH_PROOFS) survivors-bist-seen-failing survivors-datapath-seen-failing \
   survivors-datapath-tests
@@ -315,7 +315,7 @@ define prove_task
 	grep -h "DONE" $(DATAPATH_BUILD)/$(1).log
 endef
 
-pair_seed2_14 pair_seed3_5: pair_%: $(DATAPATH_BUILD)/%/mutant.sv
+pair_seed2_14 pair_seed3_5 pair_top132_2: pair_%: $(DATAPATH_BUILD)/%/mutant.sv
 	$(call prove_task,$@,pair_datapath,$*)
 
 round_seed2_16 round_seed3_21: round_%: $(DATAPATH_BUILD)/%/mutant.sv
@@ -350,14 +350,21 @@ survivors-bist-seen-failing: $(SEED2_BUILD)/top_boxes.v $(SURVIVORS_BUILD)/top_9
 
 # Each datapath check against an observable twin of its mutant, in a bounded
 # run that must end in a counterexample: the pair stage mutant of seed 3 draw
-# 5 moved to level 2 node 2, the underflow mutant moved to the branch without
+# 5 moved to level 2 node 2, release 1.3.2's top 2 moved to level 1 node 3
+# (sum bits 25 and 24), the underflow mutant moved to the branch without
 # rounding carry, and the count's leaf 24 stuck in place of leaf 25
 DATAPATH_BAD := $(DATAPATH_BUILD)/bad
 
 survivors-datapath-seen-failing: $(DATAPATH_BUILD)/seed3_5/mutant.sv $(DATAPATH_BUILD)/seed2_16/mutant.sv \
-  $(DATAPATH_BUILD)/seed3_21/mutant.sv
+  $(DATAPATH_BUILD)/seed3_21/mutant.sv $(DATAPATH_BUILD)/top132_2/mutant.sv
 	rm -rf $(DATAPATH_BAD)
 	mkdir -p $(DATAPATH_BAD)
+	sed -e "s/level == 1 && n == 6 && 1'b1/level == 1 \&\& n == 3 \&\& 1'b1/" \
+	  $(DATAPATH_BUILD)/top132_2/mutant.sv > $(DATAPATH_BAD)/node_1_3.sv
+	grep -q "level == 1 && n == 3 && 1'b1" $(DATAPATH_BAD)/node_1_3.sv
+	sed -e 's#^top132_2: mutant.sv .*#top132_2: mutant.sv $(DATAPATH_BAD)/node_1_3.sv#' $(call BOUNDED,8) \
+	  $(SURVIVORS)/pair_datapath.sby > $(DATAPATH_BAD)/pair_node_1_3.sby
+	$(call refute_gates,$(DATAPATH_BAD)/pair_node_1_3.sby,top132_2,$(DATAPATH_BAD)/pair_node_1_3)
 	sed -e "s/level == 2 && n == 3 && 1'b1/level == 2 \&\& n == 2 \&\& 1'b1/" \
 	  $(DATAPATH_BUILD)/seed3_5/mutant.sv > $(DATAPATH_BAD)/node_2.sv
 	sed -e 's#^seed3_5: mutant.sv .*#seed3_5: mutant.sv $(DATAPATH_BAD)/node_2.sv#' $(call BOUNDED,8) \

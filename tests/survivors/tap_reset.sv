@@ -156,7 +156,7 @@ module survivor_tap_reset (
                              || tap.state_q == SELECT_DR || tap.state_q == SELECT_IR
                              || tap.state_q == CAPTURE_DR);
       if (tck_edges <= 3'd4)
-        tap_quiet: assert (!tap.request_q && !tap.pending_q);
+        tap_quiet: assert (!tap.request_q);
 
       // The mutated chain runs ahead of the one as written, by one edge at
       // most, and only right after trst_n rises

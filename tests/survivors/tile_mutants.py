@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the datapath survivors of the tile's seed 2 and seed 3 draws into copies of the RTL."""
+"""Write the datapath survivors of the tile's seed 2 and seed 3 draws, and of release 1.3.2's top draw, into copies of the RTL."""
 
 import argparse
 import pathlib
@@ -36,6 +36,10 @@ MUTATIONS = {
     "seed2_21": ("mxu_cell_leading_zeros.sv", PARTIAL,
                  "assign partial[n] = (level == 1 && n == 5 && DRAWN ? 1'b0 : upper_zero) ? ",
                  "column[3].grid_cell.round.count_zeros"),
+    "top132_2": ("mxu_cell_leading_zeros.sv", NODE,
+                 "assign all_zero[n] = upper_zero"
+                 " && (level == 1 && n == 6 && DRAWN ? 1'b0 : stage[level-1].all_zero[2*n+1]);",
+                 "column[3].grid_cell.pair.count_zeros"),
     "seed3_5": ("mxu_cell_leading_zeros.sv", UPPER,
                 "assign upper_zero = level == 2 && n == 3 && DRAWN ? !stage[level-1].all_zero[2*n]"
                 " : stage[level-1].all_zero[2*n];",
