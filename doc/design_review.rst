@@ -518,3 +518,48 @@ nothing. Each row names the run that covers the finding.
      - The UPDATES drift trials sit inside ``+test=reserved+updates_clear``.
      - sign-off's design check of all four levels in the release run, with
        design.json's twelve runs unchanged.
+
+Release 1.3.2
+-------------
+
+Release 1.3.2 mends three handshakes of release 1.3.1, found by directed RTL
+simulation against the interface description. The mend changes no
+architecture, so no plan review was held; the rows below keep the failing
+cases with the tests that now cover them (Release 1.3.2 handshake record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Three Update-DRs of MBIST_START, the later two while the first run is
+       busy, then ``tck`` stopped across the run's end or an ``rst_n`` pulse:
+       a second run starts with no request, because the TAP kept the third
+       Update-DR as pending.
+     - medium
+     - The TAP ignores an Update-DR while its request or acknowledge is up,
+       and keeps nothing of it.
+     - ``+test=bist+bist_ignored`` at both grades in the release run (tiles
+       tile-r13, tops top-r27), and the sign-off fault
+       ``bist_request_held``, caught at both grades.
+   * - H2
+     - ``rst_n`` falling just before an edge at which ``op_valid`` is 1: the
+       link takes the operation with ``op_ready`` already 0, and ERROR counts
+       it.
+     - medium
+     - The link's accept also takes the early main reset.
+     - ``+test=reset_main+updates_reset_main+reset_link`` at both grades in
+       the release run, and the fault ``link_accept_in_reset``.
+   * - H3
+     - A write raised in the first two ``reg_clk`` cycles of ``reg_rst_n``
+       is performed, without ``reg_ack``.
+     - medium
+     - The register port takes a request only while the early ``reg_clk``
+       reset is released.
+     - ``+test=reset_reg+updates_reset_reg+reset_register_take`` at both
+       grades in the release run, and the fault ``register_take_in_reset``.

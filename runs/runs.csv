@@ -90,3 +90,5 @@ top-r24,whole sign-off,310.4,0,6.9,0,0,1369.9,8473,release 1.3.1 development run
 tile-r11,whole sign-off,189.2,0,7.2,0,0,1973.5,13837,release 1.3.1 run at a1b0bdc from a clean checkout; rebuilds tile-r9 unchanged; mxu_tile and mxu_tile_900 SIGNOFF PASS with --release comparing the record (+189.2 / +50.2 ps); mutants 26/30 and 17/20 at both grades
 top-r25,whole sign-off,310.4,0,6.9,0,0,1369.9,8473,release 1.3.1 run at a1b0bdc; rebuilds top-r23 unchanged; mxu_top and mxu_top_900 SIGNOFF PASS with --release comparing the record (+310.4 / +179.4 ps); both counter clear faults caught at each grade
 flat-8,flat timing,181.5,0,7.4,not run,not run,not applicable,not applicable,release 1.3.1 run: top-r25 with eight tile-r11 tiles; every mode at 800 MHz; at 900 MHz setup +42.5 and hold +7.4
+tile-r12,whole sign-off,189.2,0,7.2,0,0,1973.5,13837,release 1.3.2 development run at 96c7c13: tile RTL unchanged; rebuilds tile-r9 unchanged; mxu_tile and mxu_tile_900 SIGNOFF PASS without --release (+189.2 / +50.2 ps); record compared 19/19
+top-r26,whole sign-off,286.2,0,6.0,0,0,1381.5,8633,release 1.3.2 development run at 96c7c13 with --record: handshake mends laid out again; mxu_top and mxu_top_900 SIGNOFF PASS with the record written, not compared (+286.2 / +164.1 ps); mutants 28/30 and 18/20 (new survivors 2 proved and 14 killed after)
