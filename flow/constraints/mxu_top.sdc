@@ -96,11 +96,10 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 if {$mode eq "flow"} {
   set_input_delay {*}$outside 0 [get_ports scan_en]
   # The scan inputs' long port nets are mostly coupling. With it taken away
-  # (the crosstalk estimate at factor 0) a scan input's hold fell below zero,
-  # to -1.4 ps on the top and -10.9 ps in flat timing, whose clock reaches
-  # the first chain flops later (run top-r27). The flow's hold repair keeps
-  # 35 ps more on them. Sign-off's modes keep the budget's zero.
-  set_input_delay {*}$outside -min -35 [get_ports scan_in*]
+  # (the crosstalk estimate at factor 0) a scan input's hold fell 13 ps and
+  # below zero (run top-r21), so the flow's hold repair keeps 15 ps more
+  # on them. Sign-off's modes keep the budget's zero.
+  set_input_delay {*}$outside -min -15 [get_ports scan_in*]
 }
 
 # Register port
