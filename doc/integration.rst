@@ -18,12 +18,12 @@ MHz and 900 MHz, from RTL that now holds the update counter, with the same
 function, ports, outline, pins, bumps and tile abstract (section Changes in
 release 1.3). ID and IDCODE keep their 1.1 values. Release 1.3.1 corrects
 the testbench's register-port trials, which failed at the 900 MHz clock for
-a reason in the bench, and changes nothing in the design: its layout is
-release 1.3's (section Changes in release 1.3.1). **Both grades, 800 MHz and
-900 MHz, are signed off.** The measured figures below come from the release
-run of release 1.3.1 (runs tile-r11, top-r25 and flat-8, Release 1.3.1 run
-record), which rebuilt release 1.3's layout with the same figures, unless a
-section names another run.
+a reason in the bench, and changes nothing in the design (section Changes
+in release 1.3.1). Release 1.3.2 mends three handshakes in the top's RTL,
+with the top laid out again (section Changes in release 1.3.2). **Both
+grades, 800 MHz and 900 MHz, are signed off.** The measured figures below
+come from the release run of release 1.3.2 (runs tile-r13, top-r27 and
+flat-9, Release 1.3.2 run record) unless a section names another run.
 
 Outline and pins
 ----------------
@@ -94,35 +94,35 @@ the unit has no clock multiplexer.
      - 1.25 ns (800 MHz) or 1.111 ns (900 MHz)
      - 10 ns
      - 339
-     - 259.1 to 265.5
-     - 156.3 to 163.5
+     - 255.2 to 297.3
+     - 159.5 to 184.3
    * - ``reg_clk``
      - 5 ns (200 MHz)
      - 10 ns
      - 108
-     - 63.9 to 65.5
-     - 38.2 to 39.7
+     - 59.2 to 61.0
+     - 36.0 to 37.8
    * - ``tck``
      - 40 ns (25 MHz)
      - 40 ns
      - 9
-     - 64.7 to 66.7
-     - 35.4 to 38.1
+     - 63.8 to 69.0
+     - 36.6 to 39.5
 
 The insertion is counted from the unit's clock pin to the clock pins of the
 registers that ports feed or that feed ports. It was measured by the clock
-report (``make clock-report-top``) on the routed top of run top-r25 with its
+report (``make clock-report-top``) on the routed top of run top-r26, the same layout as top-r27, with its
 extracted parasitics; the grade does not change it, because both grades use
 one database. The top's clock tree is built of SLVT buffers, and the
 operand link's clock gate takes the tree net that brings its registers to
 the tree's mean arrival (specification, section Release 1.3). Sign-off
-measures 5.5 ps from the mean at SS, against 62.5 ps at 800 MHz and 55.6 ps
-at 900 MHz. ``op_ready``'s registers are clocked at 261.9 to 262.2 ps at SS,
+measures 29.2 ps from the mean at SS, against 62.5 ps at 800 MHz and 55.6 ps
+at 900 MHz. ``op_ready``'s registers are clocked at 255.2 ps at SS,
 under the ceiling of about 280 ps at 900 MHz and 420 ps at 800 MHz
 (specification, sections Clock structure and Release 1.3).
 
 The port budgets count from the mean clock arrival at the unit's registers,
-and the port registers are clocked within a few ps of that mean. The chip
+and the port registers are clocked within about 30 ps of that mean. The chip
 therefore balances its clock tree to those registers, not to the unit's
 clock pins, and the insertion above is outside the budgets.
 
@@ -281,7 +281,7 @@ each view was checked against.
      - the tile's views time the top in sign-off, and the flat timing across
        the levels, with each tile by its routed netlist, passes in every mode
        (setup at SS +181.5 ps at 800 MHz and +42.5 ps at 900 MHz, hold at FF
-       +7.4 ps; run flat-8). The top's are compared with the routed top's own
+       +6.2 ps; run flat-9). The top's are compared with the routed top's own
        timing at its ports by ``make handoff``.
    * - Verilog
      - the routed netlist of each level
@@ -401,6 +401,23 @@ meets a drop or an update, are now given in the interface description
 * the hand-off holds the constraints of each mode for each grade
   (``_func_800``, ``_mbist_800``, ``_func_900``, ``_mbist_900`` and
   ``_shift``), where release 1.3 gave only the 900 MHz grade's.
+
+Changes in release 1.3.2
+------------------------
+
+Release 1.3.2 mends three handshakes in the top's RTL. The tile is
+release 1.3's, and the top was laid out again with the same outline, pins,
+bumps and scripts, so its netlist, parasitics and views are new. The chip
+sees these changes:
+
+* no operation is transferred at a ``clk`` edge at which ``op_ready`` is 0,
+  including the first edge after ``rst_n`` falls;
+* no register request is taken while ``reg_rst_n`` is asserted;
+* an Update-DR of MBIST_START that the TAP ignores starts no run later,
+  whatever ``tck`` does and across a reset of either domain (interface
+  description, section Requests that meet);
+* the top's timing and clock figures in these notes are those of the new
+  layout.
 
 Estimates
 ---------

@@ -92,3 +92,7 @@ top-r25,whole sign-off,310.4,0,6.9,0,0,1369.9,8473,release 1.3.1 run at a1b0bdc;
 flat-8,flat timing,181.5,0,7.4,not run,not run,not applicable,not applicable,release 1.3.1 run: top-r25 with eight tile-r11 tiles; every mode at 800 MHz; at 900 MHz setup +42.5 and hold +7.4
 tile-r12,whole sign-off,189.2,0,7.2,0,0,1973.5,13837,release 1.3.2 development run at 96c7c13: tile RTL unchanged; rebuilds tile-r9 unchanged; mxu_tile and mxu_tile_900 SIGNOFF PASS without --release (+189.2 / +50.2 ps); record compared 19/19
 top-r26,whole sign-off,286.2,0,6.0,0,0,1381.5,8633,release 1.3.2 development run at 96c7c13 with --record: handshake mends laid out again; mxu_top and mxu_top_900 SIGNOFF PASS with the record written, not compared (+286.2 / +164.1 ps); mutants 28/30 and 18/20 (new survivors 2 proved and 14 killed after)
+tile-r13,whole sign-off,189.2,0,7.2,0,0,1973.5,13837,release 1.3.2 run at 012b0a4 from a clean checkout; rebuilds tile-r9 unchanged; mxu_tile and mxu_tile_900 SIGNOFF PASS with --release comparing the record; mutants 26/30 and 18/20 at both grades
+top-r27,whole sign-off,286.2,0,6.0,0,0,1381.5,8633,release 1.3.2 run at 012b0a4: rebuilds top-r26; mxu_top and mxu_top_900 SIGNOFF PASS with --release comparing the record; five faults caught; mutants 29/30 and 18/20; crosstalk estimate failed: scan_in[16] hold -1.4 ps at factor 0
+flat-9,flat timing,181.5,0,6.2,not run,not run,not applicable,not applicable,release 1.3.2 run: top-r27 with eight tile-r13 tiles; at 900 MHz setup +42.5; crosstalk estimate at factor 0 held -10.9 ps on scan_in[16]; make signoff exit 2
+top-r28,whole sign-off,289.7,0,6.1,0,1,1384.9,not recorded,development run at f9dcc63 (scan inputs hold margin 35 ps in the flow): mxu_top and mxu_top_900 SIGNOFF FAIL on routing and drc (one V5 cut spacing at 70.28 107.70 um); reverted
