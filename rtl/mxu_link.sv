@@ -2,7 +2,7 @@
 module mxu_link (
   input  logic                        clk,
   input  logic                        rst_n,
-  input  logic                        early_rst_n,
+  input  logic                        sampled_rst_n,
   input  logic                        scan_en,
   input  logic                        op_valid,
   input  logic [2:0]                  op_cmd,
@@ -41,9 +41,7 @@ module mxu_link (
   logic                        room_for_one;
   logic                        room_for_two;
 
-  // The port shows ready_q gated by the early reset, so the link takes an
-  // operation only at an edge at which the port shows op_ready at 1.
-  assign accept = op_valid && ready_q && early_rst_n;
+  assign accept = op_valid && ready_q;
 
   // Operation fields
   mxu_clock_gate u_clock_gate (
@@ -84,10 +82,14 @@ module mxu_link (
     end
   end
 
+  // The port shows ready_q gated by the early reset. An operation taken at an
+  // edge at which that reset was already asserted is discarded here at the
+  // next edge, by the reset as the synchronizer's first plain flop sampled it
+  // at the same edge, so no operation passes on that the port refused.
   assign ready = ready_q;
-  assign valid = write_q || drop_q;
-  assign queue_write = write_q;
-  assign drop = drop_q;
+  assign valid = (write_q || drop_q) && sampled_rst_n;
+  assign queue_write = write_q && sampled_rst_n;
+  assign drop = drop_q && sampled_rst_n;
   assign command = command_q;
   assign format = format_q;
   assign accumulator = accumulator_q;

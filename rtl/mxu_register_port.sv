@@ -33,6 +33,7 @@ module mxu_register_port (
   logic        seen_sync;
   logic        seen_delay_q;
   logic        take;
+  logic        request_pass;
   logic        request_sync;
   logic        access_q;
   logic        served_q;
@@ -59,10 +60,7 @@ module mxu_register_port (
     seen_delay_q <= seen_sync;
   end
 
-  // A request is taken only while the early reg_clk reset is released. It
-  // asserts at once, as reg_ack falls at the port, and releases with the late
-  // reset, which clears the handshake flops.
-  assign take = reg_early_rst_n && reg_req && !request_q && !acknowledge_q && !served_sync && !seen_sync && !seen_delay_q;
+  assign take = reg_rst_n && reg_req && !request_q && !acknowledge_q && !served_sync && !seen_sync && !seen_delay_q;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
@@ -98,9 +96,16 @@ module mxu_register_port (
   assign reg_rdata = read_data_q;
 
   // Access side, clk, not cleared by the main reset
+
+  // The request passes to clk gated by the early reg_clk reset, which falls
+  // at once with reg_rst_n, so a request reaches clk only if the first
+  // synchronizer flop took it before the fall. That flop is built to take
+  // an input that changes at any moment; the second one lets it settle.
+  assign request_pass = request_q && reg_early_rst_n;
+
   mxu_sync u_sync_request (
     .clk(clk),
-    .d(request_q),
+    .d(request_pass),
     .q(request_sync)
   );
 

@@ -4,6 +4,7 @@ module mxu_reset_sync (
   input  logic reset_n,
   input  logic scan_mode,
   output logic early_reset_n,
+  output logic sampled_reset_n,
   output logic late_reset_n
 );
 
@@ -33,6 +34,10 @@ module mxu_reset_sync (
     late_second_q <= late_first_q;
     late_gate_q <= late_first_q;
   end
+
+  // The first plain flop samples the early reset at each edge. Its output has
+  // a whole cycle to settle before any other register takes it.
+  assign sampled_reset_n = late_first_q;
 
   // A pulse shorter than a clock period releases the early flops before the
   // late reset has acted, so the early output also waits for the late one.

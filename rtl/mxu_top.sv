@@ -45,6 +45,7 @@ module mxu_top (
   localparam int COLUMN_BITS = 16 * mxu_pkg::COLS;
 
   logic                   main_early_rst_n;
+  logic                   main_sampled_rst_n;
   logic                   main_rst_n;
   logic                   register_early_rst_n;
   logic                   register_rst_n;
@@ -123,6 +124,7 @@ module mxu_top (
     .reset_n(rst_n),
     .scan_mode(scan_mode),
     .early_reset_n(main_early_rst_n),
+    .sampled_reset_n(main_sampled_rst_n),
     .late_reset_n(main_rst_n)
   );
 
@@ -131,6 +133,7 @@ module mxu_top (
     .reset_n(reg_rst_n),
     .scan_mode(scan_mode),
     .early_reset_n(register_early_rst_n),
+    .sampled_reset_n(),
     .late_reset_n(register_rst_n)
   );
 
@@ -140,6 +143,7 @@ module mxu_top (
     .reset_n(trst_n),
     .scan_mode(scan_mode),
     .early_reset_n(),
+    .sampled_reset_n(),
     .late_reset_n(tap_rst_n)
   );
 
@@ -150,18 +154,18 @@ module mxu_top (
     .reset_n(trst_n),
     .scan_mode(scan_mode),
     .early_reset_n(tck_rst_n),
+    .sampled_reset_n(),
     .late_reset_n()
   );
 
   // Link input register
-  // The link takes op_valid against its ready flag and the early reset, the
-  // two terms that op_ready shows at the port, so no operation is taken at
-  // an edge at which the port refuses. The early reset is a synchronizer
-  // output, so no reset port reaches a register's D pin in func or mbist.
+  // op_ready is the link's ready flag gated by the early reset. The link
+  // discards what it took at an edge at which the port refused, one edge
+  // later, by the sampled reset.
   mxu_link u_link (
     .clk(clk),
     .rst_n(main_rst_n),
-    .early_rst_n(main_early_rst_n),
+    .sampled_rst_n(main_sampled_rst_n),
     .scan_en(scan_en),
     .op_valid(op_valid),
     .op_cmd(op_cmd),
