@@ -114,7 +114,9 @@ vt-share: final-tile final-top
 	$(PYTHON) scripts/vt_share.py --def $(TILE_FINAL)/mxu_tile.def
 	$(PYTHON) scripts/vt_share.py --def $(TOP_FINAL)/mxu_top.def
 
-# Reset ports against register data pins in every mode, on the synthesized
+# Reset ports against register data pins in every mode, and each reset's
+# assertion, followed through the registers it clears at once, against data
+# and clock-gate enable pins outside the synchronizers, on the synthesized
 # and the routed netlist of the top as they stand
 RESET_CONE_BUILD := build/reset_cone
 

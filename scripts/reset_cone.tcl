@@ -1,4 +1,6 @@
-# Reset ports against register data pins of mxu_top, in every mode
+# Reset ports against register data pins of mxu_top, in every mode, and each
+# reset's assertion, followed through the registers that it clears at once,
+# against the data and enable pins of other registers
 
 proc fail {message} {
   puts stderr "FAIL $message"
@@ -84,6 +86,17 @@ foreach mode {func mbist shift} {
     set_disable_timing -from A2 -to Y $bypass
   }
 
+  # Clock gates' enable pins, which take the enable into a latch
+  set enable_pins {}
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] in {ENA SE}} {
+      dict set enable_pins [get_full_name $pin] 1
+    }
+  }
+  if {![dict size $enable_pins]} {
+    fail "$label: found no clock gate enable pins"
+  }
+
   foreach port $reset_ports {
     if {![llength [get_ports -quiet $port]]} {
       fail "$label: no port $port"
@@ -112,6 +125,67 @@ foreach mode {func mbist shift} {
         -format full -fields input_pin -digits 1
       lappend failures "$label: $port reaches [llength $reached] register data pins"
     }
+
+    # The assertion. A register whose asynchronous pin the port reaches
+    # changes at any moment of its cycle, and so does whatever its output
+    # reaches through gates. The search goes on from those registers'
+    # outputs until no new one is cleared. Its ends may be the data pins of
+    # registers that the same port clears, since they change together, and
+    # the first flop of a two-flop synchronizer, which is built to take an
+    # input that changes at any moment: the late_first_q flop of a reset
+    # synchronizer and the first_q flop of mxu_sync. trst_n also reaches the
+    # TAP's instruction and data shift registers, which it does not reset:
+    # Capture-IR or Capture-DR loads them again before an Update reads them.
+    # Any other data or clock gate enable pin is a register that samples the
+    # assertion.
+    set cleared {}
+    set frontier [get_ports $port]
+    set sampled {}
+    while {[llength $frontier]} {
+      set next {}
+      foreach pin [get_fanout -from $frontier -flat -endpoints_only -trace_arcs enabled] {
+        set name [get_full_name $pin]
+        if {[dict exists $async_pins $name]} {
+          set cell [get_cells -of_objects $pin]
+          set cell_name [get_full_name $cell]
+          if {![dict exists $cleared $cell_name]} {
+            dict set cleared $cell_name 1
+            lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+          }
+        } elseif {[dict exists $data_pins $name] || [dict exists $enable_pins $name]} {
+          dict set sampled $name $pin
+        }
+      }
+      set frontier $next
+    }
+    set taken {}
+    set synchronizer_ends 0
+    set shift_ends 0
+    foreach name [dict keys $sampled] {
+      set cell_name [get_full_name [get_cells -of_objects [dict get $sampled $name]]]
+      if {[dict exists $cleared $cell_name]} {
+        continue
+      }
+      if {[regexp {(^|\.)u_reset_sync_\w+\.late_first_q} $cell_name]
+          || [regexp {(^|\.)u_sync_\w+\.first_q} $cell_name]} {
+        incr synchronizer_ends
+        continue
+      }
+      if {$port eq "trst_n" && [regexp {^u_tap\.(instruction|data)_shift_q\[} $cell_name]} {
+        incr shift_ends
+        continue
+      }
+      lappend taken $name
+    }
+    if {![dict size $cleared] || !$synchronizer_ends} {
+      fail "$label: $port's assertion cleared [dict size $cleared] registers and reached $synchronizer_ends synchronizer flops, so it was not traced"
+    }
+    puts "$mode $port assertion: [dict size $cleared] registers cleared at once, [dict size $sampled] data or enable pins reached, $synchronizer_ends at synchronizer flops, $shift_ends at TAP shift registers, [llength $taken] elsewhere"
+    if {[llength $taken]} {
+      set names [lsort -dictionary $taken]
+      puts "  taken by: [join [lrange $names 0 59] {, }][expr {[llength $names] > 60 ? ", ..." : ""}]"
+      lappend failures "$label: $port's assertion reaches [llength $taken] data or enable pins of registers outside its synchronizers"
+    }
   }
 }
 
@@ -121,4 +195,4 @@ if {[llength $failures]} {
   }
   exit 1
 }
-puts "PASS $netlist: no reset port reaches a register data pin in func, mbist or shift"
+puts "PASS $netlist: no reset port reaches a register data pin, and no reset's assertion a data or enable pin outside the synchronizers, in func, mbist or shift"
