@@ -96,10 +96,11 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 if {$mode eq "flow"} {
   set_input_delay {*}$outside 0 [get_ports scan_en]
   # The scan inputs' long port nets are mostly coupling. With it taken away
-  # (the crosstalk estimate at factor 0) a scan input's hold fell 13 ps and
-  # below zero (run top-r21), so the flow's hold repair keeps 15 ps more
-  # on them. Sign-off's modes keep the budget's zero.
-  set_input_delay {*}$outside -min -15 [get_ports scan_in*]
+  # (the crosstalk estimate at factor 0) a scan input's hold fell 13 ps at
+  # the top (run top-r21), and 17 ps flat, from +6.2 to -10.9 ps with 15 ps
+  # kept here (run flat-9), so the flow's hold repair keeps 40 ps more on
+  # them. Sign-off's modes keep the budget's zero.
+  set_input_delay {*}$outside -min -40 [get_ports scan_in*]
 }
 
 # Register port
