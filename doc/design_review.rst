@@ -552,14 +552,78 @@ cases with the tests that now cover them (Release 1.3.2 handshake record).
        link takes the operation with ``op_ready`` already 0, and ERROR counts
        it.
      - medium
-     - The link's accept also takes the early main reset.
+     - The link passes an operation on only where the main synchronizer's
+       first plain flop read the reset released at the edge that took it
+       (row C1).
      - ``+test=reset_main+updates_reset_main+reset_link`` at both grades in
        the release run, and the fault ``link_accept_in_reset``.
    * - H3
      - A write raised in the first two ``reg_clk`` cycles of ``reg_rst_n``
        is performed, without ``reg_ack``.
      - medium
-     - The register port takes a request only while the early ``reg_clk``
-       reset is released.
+     - The register port's request passes to ``clk`` only while the early
+       ``reg_clk`` reset is released (row C2).
      - ``+test=reset_reg+updates_reset_reg+reset_register_take`` at both
        grades in the release run, and the fault ``register_take_in_reset``.
+
+Release 1.3.3
+-------------
+
+Release 1.3.3 mends the link and register-port repairs of release 1.3.2,
+which sampled the asynchronous early reset in synchronous logic, and the top
+layout's miss of the crosstalk estimate. Like release 1.3.2 it changes no
+architecture, so no plan review was held; the rows keep the failing cases
+with the checks that now cover them (Release 1.3.3 run record).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``rst_n`` falling inside the setup window of an edge at which
+       ``op_valid`` is 1: release 1.3.2's link took the early reset into its
+       accept, which drives the D pins of ``write_q``, ``drop_q`` and
+       ``ready_q`` and the link's clock gate, so any of them could go
+       metastable, and a register read in the two edges before the late
+       reset could return an ERROR or STATUS value that no clean sampling
+       gives.
+     - high
+     - The link takes ``op_valid`` against its ready flag alone. Its valid,
+       write and drop outputs are gated by the main synchronizer's first
+       plain flop, which samples the early reset at the edge that took the
+       operation and has a cycle to settle.
+     - ``make reset-cone-top``, which now follows each reset's assertion
+       through the registers it clears at once: it fails release 1.3.2's
+       synthesized top on these four pins and passes this release's
+       synthesized and routed top in every mode;
+       ``+test=reset_main+updates_reset_main+reset_link`` at both grades,
+       and the fault ``link_accept_in_reset``.
+   * - C2
+     - ``reg_rst_n`` falling inside the setup window of the sampling edge of
+       a write: release 1.3.2's take held the early ``reg_clk`` reset, so it
+       reached the enables of 40 capture flops and of ``request_q`` at
+       different moments. ``request_q`` could capture 1 with part of the old
+       address or data, and the clk side would perform that mix.
+     - high
+     - The take uses the late ``reg_clk`` reset, so the capture is
+       synchronous. The early reset gates the request on its way into the
+       first flop of the synchronizer to ``clk``, so a request taken as
+       ``reg_rst_n`` falls is performed with its own address, data and
+       direction if that flop has taken it, and not at all otherwise.
+     - ``make reset-cone-top`` (40 pins on release 1.3.2, none now);
+       ``+test=reset_reg+updates_reset_reg+reset_register_take`` at both
+       grades, the fault ``register_take_in_reset``, and RTL probes of a
+       fall before and after e1 (Release 1.3.3 run record).
+   * - C3
+     - The crosstalk estimate at factor 0 held -1.4 ps on the top and
+       -10.9 ps flat, ``scan_in[16]`` through its port buffer to its first
+       chain flop, whose net is 75% coupling.
+     - medium
+     - The flow's hold repair keeps 40 ps of margin on the scan inputs
+       (15 ps before).
+     - ``make crosstalk`` at both grades in the release run.

@@ -385,7 +385,7 @@ reaches the synchronizer too close to e1, inside the first synchronizer
 flop's setup and hold window. Zero-delay simulation always takes the earlier
 cycle. ``reg_ack`` rises at the third rising ``reg_clk`` edge after the
 sampling edge, at 800 and at 900 MHz, for a read as for a write. At 800 MHz
-a write can end at a ``reg_clk`` edge, in the later cycle or where e1 comes
+an access can end at a ``reg_clk`` edge, in the later cycle or where e1 comes
 a whole ``clk`` period after the sampling edge, and ``reg_ack`` then rises
 at the fourth. Counted from a rise of ``reg_req`` at a falling ``reg_clk``
 edge, the write ends 6 ``clk`` edges later at 1.25 ns, and 6 or 7 at
@@ -664,10 +664,12 @@ table gives the outcome, or says that the order is free.
    * - ``reg_rst_n`` during an access
      - No ``reg_ack`` is given. The access is performed once with its own
        address, data and direction, in its usual cycle ending at e1 + 3, or
-       not at all, and the requester reads back to find out. At the grades'
-       clocks it is performed if ``reg_rst_n`` falls after the sampling edge
-       and not taken if it falls before. A ``reg_req`` still at 1 when the reset ends counts
-       as a new request.
+       not at all, and the requester reads back to find out. It is performed
+       if ``reg_rst_n`` falls after the edge at which the first synchronizer
+       flop takes the request (e1, or the edge after it where the access
+       takes the later cycle), and not if it falls before. Close to that
+       edge either can happen. A ``reg_req`` still at 1 when the reset ends
+       counts as a new request.
    * - A BIST request with operations queued or in flight
      - ``op_ready`` falls. All accepted operations complete and return their
        beats before the macros are taken.

@@ -341,22 +341,31 @@ The three clocks are asynchronous in func and mbist. In shift the tester
 drives ``clk`` and ``reg_clk`` from one source.
 
 Each reset port enters its own synchronizer, two flops with an asynchronous
-reset, so the synchronized reset asserts at once. It then passes two more
-plain flops, and that late reset is the only one that synchronous resets,
-enables and the register handshake use, so no register samples a reset that
+reset, so the synchronized (early) reset asserts at once. It then passes two
+more plain flops, and that late reset is the one that synchronous resets and
+the register handshake use. No register outside the synchronizers takes the
+early reset at a data or enable pin, so no register samples a reset that
 asserted in the middle of its cycle. The early reset gates the port outputs
-(``op_ready``, ``drain_valid``, ``reg_ack``). At the link and at the register
-port it also gates the decision to take an input, so that neither takes one
-at an edge at which its port refuses. It releases together with the
-late one, on the fourth clock edge after the port releases, so that a reset
-pulse shorter than a cycle cannot show stale port values. ``op_ready`` then
-rises at the fifth edge. Under ``scan_mode`` the reset port replaces both
-synchronized resets. The kit has no 2:1 multiplexer, so each synchronizer
-builds this bypass from kit cells that the RTL instantiates: an inverter on
-``scan_mode`` and one AO22 for each output. Synthesis and layout keep these
-cells as they are. With ``scan_mode`` at 0 the AO22's reset term is held off,
-so no reset port reaches a data pin of any register in func or mbist. In
-shift the reset ports reach the synchronous resets only through the AO22s.
+(``op_ready``, ``drain_valid``, ``reg_ack``) and the register port's request
+on its way into the first flop of the two-flop synchronizer to ``clk``, a
+flop built to take an input that changes at any moment, so a request reaches
+``clk`` only if that flop took it before ``reg_rst_n`` fell. The link takes
+``op_valid`` against its ready flag alone and passes the operation on at the
+next edge only if the main synchronizer's first plain flop, which samples
+the early reset at the edge that took it, read it released. That flop's
+output has a whole cycle to settle, and an operation taken at an edge at
+which ``op_ready`` showed 0 goes no further. The early reset releases
+together with the late one, on the fourth clock edge after the port
+releases, so that a reset pulse shorter than a cycle cannot show stale port
+values. ``op_ready`` then rises at the fifth edge. Under ``scan_mode`` the
+reset port replaces the early and the late reset. The kit has no 2:1
+multiplexer, so each synchronizer builds this bypass from kit cells that the
+RTL instantiates: an inverter on ``scan_mode`` and one AO22 for each of the
+two outputs. The first plain flop has no bypass. Synthesis and layout keep these
+cells as they are. With ``scan_mode`` at 0 the AO22's reset term is held
+off, so no reset port reaches a data pin of any register in func or mbist.
+In shift the reset ports reach the synchronous resets only through the
+AO22s.
 The TAP has a synchronizer of the same kind on ``tck``. ``trst_n`` resets the
 TAP at once, and the TAP leaves reset on the fourth rising edge of ``tck``
 after ``trst_n`` rises. The first four rising edges leave it in
