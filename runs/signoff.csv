@@ -38,34 +38,34 @@ mxu_top,bench_fp8_updates_per_cycle,1
 mxu_top,bench_int8_updates_per_cycle,1
 mxu_top,bench_workload_end_ns,5503.1
 mxu_top,bench_workload_start_ns,371.9
-mxu_top,cell_area_um2,1381.5
+mxu_top,cell_area_um2,1374.54
 mxu_top,core_area_um2,37552
 mxu_top,die_area_um2,37552
-mxu_top,excepted_endpoints,1526
+mxu_top,excepted_endpoints,1534
 mxu_top,exceptions,18
-mxu_top,hold_slack_ns,0.005958
+mxu_top,hold_slack_ns,0.006695
 mxu_top,max_delays_ns,6.25
 mxu_top,period_ns,1.25
-mxu_top,power_mw,63.9277
-mxu_top,setup_slack_ns,0.286195
-mxu_top,synth_cells,6134
-mxu_top,timed_endpoints,17645
-mxu_top,wire_length_um,186424
+mxu_top,power_mw,63.9432
+mxu_top,setup_slack_ns,0.265289
+mxu_top,synth_cells,6131
+mxu_top,timed_endpoints,17648
+mxu_top,wire_length_um,182819
 mxu_top_900,bench_bf16_updates_per_cycle,1
 mxu_top_900,bench_fp8_updates_per_cycle,1
 mxu_top_900,bench_int8_updates_per_cycle,1
 mxu_top_900,bench_workload_end_ns,4926.7
 mxu_top_900,bench_workload_start_ns,366.1
-mxu_top_900,cell_area_um2,1381.5
+mxu_top_900,cell_area_um2,1374.54
 mxu_top_900,core_area_um2,37552
 mxu_top_900,die_area_um2,37552
-mxu_top_900,excepted_endpoints,1526
+mxu_top_900,excepted_endpoints,1534
 mxu_top_900,exceptions,18
-mxu_top_900,hold_slack_ns,0.005958
+mxu_top_900,hold_slack_ns,0.006695
 mxu_top_900,max_delays_ns,6.111
 mxu_top_900,period_ns,1.111
-mxu_top_900,power_mw,70.1871
-mxu_top_900,setup_slack_ns,0.164141
-mxu_top_900,synth_cells,6134
-mxu_top_900,timed_endpoints,17645
-mxu_top_900,wire_length_um,186424
+mxu_top_900,power_mw,70.2047
+mxu_top_900,setup_slack_ns,0.169421
+mxu_top_900,synth_cells,6131
+mxu_top_900,timed_endpoints,17648
+mxu_top_900,wire_length_um,182819
