@@ -20,10 +20,12 @@ release 1.3). ID and IDCODE keep their 1.1 values. Release 1.3.1 corrects
 the testbench's register-port trials, which failed at the 900 MHz clock for
 a reason in the bench, and changes nothing in the design (section Changes
 in release 1.3.1). Release 1.3.2 mends three handshakes in the top's RTL,
-with the top laid out again (section Changes in release 1.3.2). **Both
-grades, 800 MHz and 900 MHz, are signed off.** The measured figures below
-come from the release run of release 1.3.2 (runs tile-r13, top-r27 and
-flat-9, Release 1.3.2 run record) unless a section names another run.
+with the top laid out again (section Changes in release 1.3.2), and release
+1.3.3 mends how the link and the register port meet their resets, with the
+top laid out again (section Changes in release 1.3.3). **Both grades, 800
+MHz and 900 MHz, are signed off.** The measured figures below come from the
+release run of release 1.3.3 (runs tile-r15, top-r31 and flat-10, Release
+1.3.3 run record) unless a section names another run.
 
 Outline and pins
 ----------------
@@ -94,30 +96,30 @@ the unit has no clock multiplexer.
      - 1.25 ns (800 MHz) or 1.111 ns (900 MHz)
      - 10 ns
      - 339
-     - 255.2 to 297.3
-     - 159.5 to 184.3
+     - 262.9 to 277.9
+     - 159.8 to 166.6
    * - ``reg_clk``
      - 5 ns (200 MHz)
      - 10 ns
      - 108
-     - 59.2 to 61.0
-     - 36.0 to 37.8
+     - 69.5 to 71.7
+     - 39.4 to 42.1
    * - ``tck``
      - 40 ns (25 MHz)
      - 40 ns
      - 9
-     - 63.8 to 69.0
-     - 36.6 to 39.5
+     - 58.4 to 64.4
+     - 34.3 to 37.3
 
 The insertion is counted from the unit's clock pin to the clock pins of the
 registers that ports feed or that feed ports. It was measured by the clock
-report (``make clock-report-top``) on the routed top of run top-r26, the same layout as top-r27, with its
-extracted parasitics; the grade does not change it, because both grades use
+report (``make clock-report-top``) on the routed top of run top-r30, the
+same layout as top-r31, with its extracted parasitics; the grade does not change it, because both grades use
 one database. The top's clock tree is built of SLVT buffers, and the
 operand link's clock gate takes the tree net that brings its registers to
 the tree's mean arrival (specification, section Release 1.3). Sign-off
-measures 29.2 ps from the mean at SS, against 62.5 ps at 800 MHz and 55.6 ps
-at 900 MHz. ``op_ready``'s registers are clocked at 255.2 ps at SS,
+measures 11.2 ps from the mean at SS, against 62.5 ps at 800 MHz and 55.6 ps
+at 900 MHz. ``op_ready``'s registers are clocked at 268.3 to 268.6 ps at SS,
 under the ceiling of about 280 ps at 900 MHz and 420 ps at 800 MHz
 (specification, sections Clock structure and Release 1.3).
 
@@ -281,7 +283,7 @@ each view was checked against.
      - the tile's views time the top in sign-off, and the flat timing across
        the levels, with each tile by its routed netlist, passes in every mode
        (setup at SS +181.5 ps at 800 MHz and +42.5 ps at 900 MHz, hold at FF
-       +6.2 ps; run flat-9). The top's are compared with the routed top's own
+       +6.6 ps; run flat-10). The top's are compared with the routed top's own
        timing at its ports by ``make handoff``.
    * - Verilog
      - the routed netlist of each level
@@ -418,6 +420,25 @@ sees these changes:
   description, section Requests that meet);
 * the top's timing and clock figures in these notes are those of the new
   layout.
+
+Changes in release 1.3.3
+------------------------
+
+Release 1.3.3 changes how the link and the register port meet their
+resets, so that no register samples the asynchronous early reset
+(specification, section Clocks and resets). The tile is release 1.3's, and
+the top was laid out again with the same outline, pins, bumps and scripts;
+the flow keeps 40 ps of hold margin on the scan inputs, where it kept 15.
+The chip sees these changes:
+
+* the ports behave as in release 1.3.2: no transfer at a ``clk`` edge at
+  which ``op_ready`` is 0, and no request taken while ``reg_rst_n`` is
+  asserted;
+* a register access met by ``reg_rst_n`` is performed if the reset falls
+  after the edge at which the request's first synchronizer flop takes it,
+  and not at all if it falls before (interface description, section
+  Requests that meet);
+* the top's netlist, parasitics, timing views and clock figures are new.
 
 Estimates
 ---------

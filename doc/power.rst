@@ -10,10 +10,10 @@ grade's own clock. Sign-off's power analysis runs it on
 the final netlist with extracted parasitics at the typical corner (0.7 V,
 25 C). The simulation has no cell delays, so glitch power is left out.
 
-The figures on this page come from the release run of release 1.3.2 (runs
-tile-r13 and top-r27, Release 1.3.2 run record). The tile is release 1.3's
+The figures on this page come from the release run of release 1.3.3 (runs
+tile-r15 and top-r31, Release 1.3.3 run record). The tile is release 1.3's
 layout (run tile-r8, Release 1.3 speed grade record), and the top was laid
-out again for release 1.3.2. Each generated table names the layout it was
+out again for release 1.3.3. Each generated table names the layout it was
 taken from.
 
 Power of the tile by stream
