@@ -56,10 +56,10 @@ name = "updates_clear_late"
 patch = "tests/faults/updates_clear_late.patch"
 fails = "bench:run/test=reserved+updates_clear"
 
-# The three handshakes of release 1.3.2, each with its release 1.3.1 form:
-# an ignored BIST request kept as pending, the link taking op_valid at the
-# first edge of a main reset, and the register port taking a request in the
-# first two reg_clk cycles of reg_rst_n
+# The three handshakes, each with its mend taken out: an ignored BIST
+# request kept as pending, the link passing on the operation taken at the
+# first edge of a main reset, and the register port passing to clk a request
+# taken in the first two reg_clk cycles of reg_rst_n
 [[fault]]
 name = "bist_request_held"
 patch = "tests/faults/bist_request_held.patch"
