@@ -154,9 +154,11 @@ A second review, of the revised plan, found four more cases.
        register port's main-clock state. A reset that asserted in mid-cycle
        could leave that state partly updated.
      - high
-     - The early reset only gates port outputs. A late reset, two plain flops
-       later, drives all synchronous resets and enables (specification,
-       Clocks and resets).
+     - No register takes the early reset at a data or enable pin: it gates
+       port outputs and the register request into its first synchronizer
+       flop. A late reset, two plain flops later, drives the synchronous
+       resets, and the link's outputs are gated by the first of those flops
+       (specification, Clocks and resets).
      - ``+test=reset_main``, ``+test=reset_reg``, sign-off's crossing check
        in func and mbist, ``make reset-cone-top`` in every mode
    * - S2
@@ -626,4 +628,5 @@ with the checks that now cover them (Release 1.3.3 run record).
      - medium
      - The flow's hold repair keeps 40 ps of margin on the scan inputs
        (15 ps before).
-     - ``make crosstalk`` at both grades in the release run.
+     - ``make crosstalk`` at both grades in the release run (tile-r15,
+       top-r31, flat-10): hold at factor 0 +1.7 ps at the top and flat.

@@ -7,7 +7,9 @@ them still took input on the late one, and the TAP kept an ignored BIST
 request that could start a run later. No accepted operation was lost and no
 accumulator changed. This record gives each failure, its cause, the mend,
 the tests and faults that show it, and what the new layout and the mutant
-draw did. The release run is in the Release 1.3.2 run record.
+draw did. The release run is in the Release 1.3.2 run record. Release
+1.3.3 replaced the link and register-port mends below, which sampled the
+early resets in synchronous logic (Release 1.3.3 run record).
 
 The failures
 ------------

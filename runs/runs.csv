@@ -96,3 +96,9 @@ tile-r13,whole sign-off,189.2,0,7.2,0,0,1973.5,13837,release 1.3.2 run at 012b0a
 top-r27,whole sign-off,286.2,0,6.0,0,0,1381.5,8633,release 1.3.2 run at 012b0a4: rebuilds top-r26; mxu_top and mxu_top_900 SIGNOFF PASS with --release comparing the record; five faults caught; mutants 29/30 and 18/20; crosstalk estimate failed: scan_in[16] hold -1.4 ps at factor 0
 flat-9,flat timing,181.5,0,6.2,not run,not run,not applicable,not applicable,release 1.3.2 run: top-r27 with eight tile-r13 tiles; at 900 MHz setup +42.5; crosstalk estimate at factor 0 held -10.9 ps on scan_in[16]; make signoff exit 2
 top-r28,whole sign-off,289.7,0,6.1,0,1,1384.9,not recorded,development run at f9dcc63 (scan inputs hold margin 35 ps in the flow): mxu_top and mxu_top_900 SIGNOFF FAIL on routing and drc (one V5 cut spacing at 70.28 107.70 um); reverted
+tile-r14,whole sign-off,189.2,0,7.2,0,0,1973.5,13837,release 1.3.3 development run at d8bbf15: tile RTL unchanged; rebuilds tile-r9 unchanged; mxu_tile and mxu_tile_900 SIGNOFF PASS without --release (+189.2 / +50.2 ps); record compared
+top-r29,whole sign-off,265.3,0,6.7,0,0,1374.5,8573,release 1.3.3 development run at 5a287f6 with --record (record not kept): reset mends and 40 ps scan-input hold margin laid out; SIGNOFF FAIL on crossings (early reg_clk reset into u_register_port.u_sync_request) and on power/ir/levels/goals (no tile run yet); routing and DRC passed at both grades
+top-r30,whole sign-off,265.3,0,6.7,0,0,1374.5,8573,release 1.3.3 development run at 5bd89fa with --record: the same layout as top-r29 with the crossing listed; mxu_top and mxu_top_900 SIGNOFF PASS with the record written (+265.3 / +169.4 ps); mutants 29/30 and 17/20 (control 97 killed after by bcea728); crosstalk estimate passed (worst hold at factor 0 +1.7 ps); own checks passed (flat +181.5 / +42.5 ps, hold +6.6 ps)
+tile-r15,whole sign-off,189.2,0,7.2,0,0,1973.5,13837,release 1.3.3 run at 39bbfcb from a clean checkout; rebuilds tile-r9 unchanged; mxu_tile and mxu_tile_900 SIGNOFF PASS with --release comparing the record; mutants 26/30 and 18/20 at both grades
+top-r31,whole sign-off,265.3,0,6.7,0,0,1374.5,8573,release 1.3.3 run at 39bbfcb: rebuilds top-r30; mxu_top and mxu_top_900 SIGNOFF PASS with --release comparing the record; five faults caught; mutants 29/30 and 18/20; crosstalk estimate passed (hold at factor 0 +1.7 ps); make signoff exit 0
+flat-10,flat timing,181.5,0,6.6,not run,not run,not applicable,not applicable,release 1.3.3 run: top-r31 with eight tile-r15 tiles; at 900 MHz setup +42.5; crosstalk estimate passed at both grades; make signoff exit 0
